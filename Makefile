@@ -8,6 +8,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 BUILD ?= build/txb
 OPENROAD := openroad -exit -no_init -threads 4
+# the detailed router's threads, pinned so that runs repeat exactly
+DRT_THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 STAGE_DEPTH ?= 64
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -24,7 +27,8 @@ CELLS_MW ?= 50
 SOURCES ?= signoff/txb_sources.toml
 
 .PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch place \
-        scan-sim xprop cts check-clock repair groute ci ci-flow model bench signoff clean FORCE
+        scan-sim xprop cts check-clock repair groute route final gds own-checks ci ci-flow model bench \
+        signoff clean FORCE
 
 # Stages rerun when the checksum of their inputs changes, not their dates,
 # because the build folder can outlive the checkout it was made from.
@@ -124,6 +128,32 @@ $(BUILD)/6_groute.odb: $(BUILD)/groute.sum
 	IN_ODB=$(BUILD)/5_repair.odb SDC=$(SDC_FUNC) OUT_ODB=$@ OUT_GUIDES=$(BUILD)/6_groute.guide \
 	  REPORT_DIR=$(BUILD)/groute_reports $(OPENROAD) flow/scripts/global_route.tcl > $(BUILD)/global_route.log
 
+# detailed route
+INPUTS_route := $(BUILD)/6_groute.odb flow/scripts/detail_route.tcl $(LIBRARIES) $(SDC_ALL)
+PARAMS_route := DRT_THREADS=$(DRT_THREADS)
+route: $(BUILD)/7_route.odb
+$(BUILD)/7_route.odb: $(BUILD)/route.sum
+	IN_ODB=$(BUILD)/6_groute.odb SDC=$(SDC_FUNC) OUT_ODB=$@ REPORT_DIR=$(BUILD)/route_reports DRT_THREADS=$(DRT_THREADS) \
+	  openroad -exit -no_init -threads $(DRT_THREADS) flow/scripts/detail_route.tcl > $(BUILD)/detail_route.log
+
+# filler, supplies, and the final database, DEF and netlist
+INPUTS_final := $(BUILD)/7_route.odb flow/scripts/final.tcl $(LIBRARIES) $(SDC_ALL)
+final: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	IN_ODB=$(BUILD)/7_route.odb SDC=$(SDC_FUNC) OUT_ODB=$@ OUT_DEF=$(BUILD)/final.def OUT_V=$(BUILD)/final.v \
+	  $(OPENROAD) flow/scripts/final.tcl > $(BUILD)/final.log
+
+# GDS: the DEF streamed with the kit's layer table, the cells' layouts merged
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef macros/thermal_droop_sensor.lef
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+INPUTS_gds := $(BUILD)/final.odb scripts/def2gds.py macros/thermal_droop_sensor.lef
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(PYTHON_EXE) scripts/def2gds.py $(BUILD)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) -- $(GDS_FILES) \
+	  > $(BUILD)/gds.log
+
 # CI: the flow through global placement and scan stitching, the flow's
 # own checks in both modes, and sign-off's early run on that database
 ci-flow: $(BUILD)/3_scan.odb $(BUILD)/ir_floorplan.log
@@ -148,8 +178,30 @@ model:
 bench:
 	signoff run signoff/txb.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-signoff: place
-	signoff run signoff/txb.toml
+# The project's own checks on the final layout, each run even when an
+# earlier one fails: the four-state simulation, the scan shift through every
+# chain, the clock tree at SS, TT and FF over every sink on the extracted
+# parasitics of the sign-off run, the SLVT share and the sensor's place, and
+# the static drop on VDD_SENSOR from the sign-off run's own IR output.
+SIGNOFF_OUT ?= build/signoff/txb
+own-checks: $(BUILD)/final.odb
+	@status=0; \
+	scripts/xprop_sim.sh build/xprop || status=1; \
+	scripts/scan_shift_sim.sh $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
+	IN_ODB=$(BUILD)/final.odb SDC=$(SDC_FUNC) SPEF=$(SIGNOFF_OUT)/parasitics $(OPENROAD) scripts/check_clock.tcl \
+	  | tee $(BUILD)/check_clock_final.log || status=1; \
+	openroad -no_init -exit -db $(BUILD)/final.odb scripts/check_final.tcl | tee $(BUILD)/check_final.log || status=1; \
+	python3 scripts/check_sensor_drop.py $(SIGNOFF_OUT) | tee $(BUILD)/check_sensor_drop.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "own checks: some failed"; else echo "own checks: all passed"; fi; \
+	exit $$status
+
+# Everything from the netlist to GDS, then sign-off and the own checks. The
+# sign-off run comes first, since the clock and drop checks read its output.
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/txb.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -33,8 +33,19 @@ read_sdc $::env(SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+# SPEF: a file, or a folder with one extracted file a corner (CORNER.spef),
+# as the sign-off run writes them
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  set spef $::env(SPEF)
+  if {[file isdirectory $spef]} {
+    set spef [file join $spef $::env(CORNER).spef]
+  }
+  if {![file exists $spef]} {
+    puts "$::env(CORNER) no parasitics: $spef not found fail"
+    exit 1
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -121,6 +132,15 @@ dict for {name pin} $sinks {
 if {$latest eq ""} {
   puts "$::env(CORNER) no clock arrival at any of [dict size $sinks] sinks fail"
   exit 1
+}
+
+# every sink's arrival, for reading the tree (SINK_DUMP=FILE)
+if {[info exists ::env(SINK_DUMP)]} {
+  set dump [open $::env(SINK_DUMP) w]
+  dict for {name pin} $sinks {
+    puts $dump "$name [latest_rise $pin]"
+  }
+  close $dump
 }
 
 set insertion [lindex $latest 0]

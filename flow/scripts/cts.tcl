@@ -175,6 +175,47 @@ foreach quadrant [dict keys $taps] {
     [expr {[llength [[dict get $gate_taps $quadrant] getITerms]] - 1}]]
 }
 
+# Macro clock pins go on taps of their own beside the register taps, an SRAM
+# tap for each quadrant and one for the sensor, each pin through a buffer of
+# its own beside it. Hung on the registers' leaves (run r05), their wires
+# loaded those nets and the skew at SS rose to 98 ps; built by the tree
+# builder, two SRAM taps came 100 ps late. Each pin's delay is matched to the
+# registers' after the tree, below.
+set macro_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set macro_taps {}
+set macro_buffers {}
+foreach pin $macro_pins {
+  lassign $pin name terminal
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $terminal]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  if {$inst eq $sensor} {
+    set quadrant sensor
+    set side [expr {$y < $center_y ? "south" : "north"}]
+    lassign [clear_of_macros $x $y $margin] tx ty
+  } else {
+    set quadrant [expr {$y < $center_y ? "south" : "north"}]_[expr {$x < $center_x ? "west" : "east"}]
+    set side [lindex [split $quadrant _] 0]
+    lassign [[[[dict get $taps $quadrant] getFirstOutput] getInst] getLocation] tx ty
+  }
+  if {![dict exists $macro_taps $quadrant]} {
+    set net [add_clock_buffer clk_macro_tap_$quadrant $trunk_cell $tx $ty [dict get $branches $side]]
+    lappend trunk_nets $net
+    dict set macro_taps $quadrant $net
+  }
+  lassign [clear_of_macros $x $y [expr {$dbu / 2}]] bx by
+  set buffer_name clk_macro_[string map {\\ "" [ _ ] _ . _} $name]_$terminal
+  set net [add_clock_buffer $buffer_name $macro_cell $bx $by [dict get $macro_taps $quadrant]]
+  $iterm connect $net
+  lappend macro_buffers [list $buffer_name [expr {$inst eq $sensor ? "sensor" : "sram"}] $net]
+}
+dict for {key net} $macro_taps {
+  puts [format "macro tap %-11s %2d clock pins" $key [expr {[llength [$net getITerms]] - 1}]]
+}
+
 # trunk and H-tree at double width and spacing
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 foreach net $trunk_nets {
@@ -262,102 +303,142 @@ proc mean_arrival {iterms} {
 }
 
 sta::worst_slack_cmd max
-set ::tree {}
-set registers {}
-foreach net [dict values $taps] {
-  lappend registers {*}[clock_sinks $net]
-}
-set target [mean_arrival $registers]
-puts [format "register tree mean arrival %.1f ps over %d registers" $target [llength $registers]]
 
 # A gate with a few hundred registers has a subtree two levels deeper than
 # the rest, so it is fed straight from the H-tree branch of its side.
 dict for {gate gated} $gates {
+  set ::tree {}
   set count [llength [clock_sinks $gated]]
   if {$count > 256} {
     set clock_pin [$gate findITerm CLK]
     lassign [$gate getLocation] x y
-    set quadrant [expr {$y < $center_y ? "south" : "north"}]_[expr {$x < $center_x ? "west" : "east"}]
+    set side [expr {$y < $center_y ? "south" : "north"}]
     $clock_pin disconnect
-    $clock_pin connect [dict get $branches [lindex [split $quadrant _] 0]]
-    puts "[$gate getName] with $count registers fed from the [lindex [split $quadrant _] 0] branch"
+    $clock_pin connect [dict get $branches $side]
+    puts "[$gate getName] with $count registers fed from the $side branch"
   }
 }
 
-foreach quadrant [dict keys $taps] {
-  set ::tree {}
-  puts [format "%-11s registers at %.1f ps on average" $quadrant [mean_arrival [clock_sinks [dict get $taps $quadrant]]]]
-}
+# Balancing. The taps' and gates' subtrees are built one by one, so their
+# mean arrivals differ by up to 45 ps (run r05). Each subtree root (the
+# input of a register tap, of a clock gate, of an SRAM tap and of the
+# sensor's buffer) that arrives early gets delay buffers in front of it,
+# one a round, until its sinks' mean is within half a buffer's delay (about
+# 20 ps at SS) of its aim:
+# the latest register subtree's mean for registers and the sensor, and that
+# less sram_lead for the SRAMs, so that their 50 ps hold needs few delay
+# cells. Arrivals are re-timed after every round.
+set sram_lead 35.0
+set delay_cell BUFx4_ASAP7_75t_SL
+set delay_step 20.0
 
-set ::tree {}
-foreach net [dict values $taps] {
-  clock_sinks $net
-}
-set candidates {}
-foreach net $::tree {
-  lappend candidates [list $net [rise_arrival [output_of $net]]]
-}
-
-# wire to the new pin as the Elmore delay of an M5 wire, in ps per um squared
-set wire_delay 1.6e-3
-set hung {}
-# A macro's clock buffer goes on the tree net whose arrival suits it, and
-# each tree net takes at most two, so that no branch slows down.
-proc hang {iterm arrival_wanted} {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] pin_x pin_y
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  foreach candidate $::candidates {
-    lassign $candidate net arrival
-    if {[dict exists $::hung $net] && [dict get $::hung $net] >= 2} {
+# clock pins below a net, not through clock gates (each gate is a root)
+proc subtree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
       continue
     }
-    set distance 1e9
-    foreach other [$net getITerms] {
-      lassign [[$other getInst] getLocation] x y
-      set distance [expr {min($distance, double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu)}]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      continue
     }
-    set cost [expr {abs($arrival + $::wire_delay * $distance * $distance - $arrival_wanted) + 0.1 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $distance $arrival]
+    if {[$master isBlock] || [$master isSequential]} {
+      lappend found $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[subtree_sinks [$output getNet]]
+      }
     }
   }
-  lassign $best cost net distance arrival
-  dict incr ::hung $net
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  return [list $distance $arrival]
+  return $found
 }
 
-# Each macro clock pin gets a buffer of its own beside it, so that the pin's
-# load and wire stay off the register tree.  SRAMs are clocked early so that
-# their 50 ps hold needs few delay cells.
-set macro_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set macro_buffer_delay 25.0
-set sram_lead 35.0
-foreach pin $macro_pins {
-  lassign $pin name terminal
-  set iterm [[$block findInst $name] findITerm $terminal]
-  lassign [$iterm getAvgXY] found x y
-  lassign [clear_of_macros $x $y [expr {$dbu / 2}]] x y
-  set buffer_name clk_macro_[string map {\\ "" [ _ ] _ . _} $name]_$terminal
-  set inst [odb::dbInst_create $block $macro_cell $buffer_name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $buffer_name]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  $iterm connect $net
-  set lead [expr {[get_property [get_lib_cells -of_objects [get_cells $name]] is_memory] ? $sram_lead : 0.0}]
-  lassign [hang [$inst findITerm A] [expr {$target - $lead - $macro_buffer_delay}]] distance arrival
-  puts [format "%-50s %-5s on a net at %5.1f ps, %5.1f um away" $name $terminal $arrival $distance]
+# roots: name, input pin, kind
+set roots {}
+foreach net [dict values $taps] {
+  set inst [[$net getFirstOutput] getInst]
+  lappend roots [list [$inst getName] [$inst findITerm A] register $net]
 }
+dict for {gate gated} $gates {
+  lappend roots [list [$gate getName] [$gate findITerm CLK] register $gated]
+}
+foreach buffer $macro_buffers {
+  lassign $buffer name kind net
+  lappend roots [list $name [[$block findInst $name] findITerm A] $kind $net]
+}
+
+proc root_mean {root} {
+  lassign $root name pin kind net
+  set sinks [subtree_sinks $net]
+  if {![llength $sinks]} {
+    error "subtree root $name has no clock sinks"
+  }
+  return [mean_arrival $sinks]
+}
+
+set inserted 0
+set rounds [expr {[info exists ::env(BALANCE_ROUNDS)] ? $::env(BALANCE_ROUNDS) : 8}]
+for {set round 0} {$round < $rounds} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  foreach root $roots {
+    lappend means [root_mean $root]
+  }
+  # The aim is set once, from the latest register subtree before any delay:
+  # a buffer can overshoot its root's aim by up to half a step, and an aim
+  # taken again from the overshot roots would creep later each round.
+  if {$round == 0} {
+    set aim 0.0
+    foreach root $roots mean $means {
+      if {[lindex $root 2] eq "register" && $mean > $aim} {
+        set aim $mean
+        set aim_root [lindex $root 0]
+      }
+    }
+    puts [format "latest register subtree before balancing: %s at %.1f ps" $aim_root $aim]
+  }
+  set early 0
+  set spread {}
+  foreach root $roots mean $means {
+    lassign $root name pin kind net
+    set wanted [expr {$kind eq "sram" ? $aim - $sram_lead : $aim}]
+    lappend spread [expr {$mean - $wanted}]
+    if {$round == 0} {
+      puts [format "  %-45s %-8s %6.1f ps, aim %6.1f" $name $kind $mean $wanted]
+    }
+    if {$wanted - $mean < 0.5 * $delay_step} {
+      continue
+    }
+    # the buffer goes beside the root, between it and its parent net
+    lassign [[$pin getInst] getLocation] x y
+    set buffer_name clk_delay_${round}_$inserted
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin [$pin getName]]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    [$pin getNet] setSigType CLOCK
+    incr inserted
+    incr early
+  }
+  set spread [lsort -real $spread]
+  puts [format "balancing round %d: register aim %.1f ps, roots from %.1f to %+.1f ps of their aim, %d delayed" \
+    $round $aim [lindex $spread 0] [lindex $spread end] $early]
+  if {$early == 0} {
+    break
+  }
+}
+puts "delay buffers in front of subtree roots: $inserted"
 detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach root $roots {
+  puts [format "%-45s %-8s %6.1f ps" [lindex $root 0] [lindex $root 2] [root_mean $root]]
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

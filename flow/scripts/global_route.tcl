@@ -31,10 +31,43 @@ set_global_routing_layer_adjustment M7 0.15
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" \
+      $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+  }
+}
+
 # The router stops after ten rounds with the overflow it has left, which is
 # reported per layer below, since each round takes about a minute here.
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $reports/congestion.rpt
+
+# Repair on the global routes' parasitics, at SS for setup and at FF for
+# hold, with the same cells as after the tree; moved and new cells are routed
+# again incrementally. Clock nets are left alone.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_corners "global route before repair"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set_dont_use {*_ASAP7_75t_SL}
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
 
 # ASAP7's technology LEF has no antenna rules and the kit has no diode, so
 # the check is run and a violation is mended with jumpers.
@@ -49,18 +82,7 @@ write_db $::env(OUT_ODB)
 
 # timing on the global routes
 estimate_parasitics -global_routing
-proc report_corners {stage} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
-    set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
-    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" \
-      $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-  }
-}
-report_corners "global route"
+report_corners "global route after repair"
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

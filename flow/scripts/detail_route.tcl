@@ -1,0 +1,29 @@
+# Detailed route of the globally routed database, then a check of the
+# antenna rules (the kit's technology LEF states none) and of the router's
+# own markers, and the database with its routes.
+source flow/scripts/libraries.tcl
+read_db $::env(IN_ODB)
+read_sdc $::env(SDC)
+set threads [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : 8}]
+set_thread_count $threads
+
+if {![grt::have_routes]} {
+  error "the input database has no global routes"
+}
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+# M2 to M7 carry signals and M4 to M7 the clock, as in global routing;
+# M1 is left to the cells' pins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/route_drc.rpt \
+  -output_maze $reports/maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+check_antennas -report_file $reports/antenna.rpt
+set markers [detailed_route_num_drvs]
+puts "router markers after the last iteration: $markers"
+
+write_db $::env(OUT_ODB)

@@ -115,9 +115,12 @@ runs are named by their plusargs (``+test=NAME``).
      - serious
      - The tree builder puts the SRAMs on a separate, early macro tree, and
        with 33 macro sinks skew exceeds 80 ps.
-     - Macro clock pins are detached before tree synthesis and hung on leaves
-       after it; skew is measured over every sink.
-     - Clock tree stage and own clock script (not yet run)
+     - Macro clock pins are detached before tree synthesis and fed from
+       macro taps through a buffer each; every subtree root is delayed to a
+       common aim after the tree, the SRAMs 35 ps early; skew is measured over
+       every sink.
+     - Clock tree stage and own clock script: run r05 (hung on leaves) missed
+       at SS with 97.8 ps; the balanced tree is in the routed run
    * - DR-13
      - serious
      - 2,320 SRAM inputs need about 27 ps of hold each at FF, beyond the

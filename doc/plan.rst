@@ -218,9 +218,20 @@ quadrant taps with at most three levels below each. Clock wires are estimated
 with M5 and M7 resistance. The trunk and tree may use SLVT buffers.
 
 The tree builder balances the registers alone. The 33 macro clock pins (16
-banks, 16 staging ports, the sensor) are detached before tree synthesis and
-hung on leaves afterwards, the SRAMs 30 to 40 ps early so that their 50 ps hold
-is met with few delay cells. Insertion delay must stay at or under 350 ps and
+banks, 16 staging ports, the sensor) are detached before tree synthesis. Each
+gets a buffer of its own beside it, fed from a macro tap beside its quadrant's
+register tap (the sensor has a tap of its own). Run r05 hung these buffers on
+the registers' leaves instead; their wires, up to 180 um long, loaded those
+nets, and skew at SS reached 98 ps.
+
+The tree builder builds each tap's and each clock gate's subtree on its own,
+and their mean arrivals differ by up to 45 ps. After the tree, every subtree
+root (a register tap, a clock gate, a macro's buffer) that arrives early gets
+delay buffers in front of it, one per round, re-timed after each round. This
+stops once the mean arrival of the root's sinks is within half a buffer's
+delay of its aim. The aim is the latest register subtree's mean, taken before
+any delay is added, and 35 ps less for the SRAMs, so that their 50 ps hold is
+met with few delay cells. Insertion delay must stay at or under 350 ps and
 skew, this offset included, within 80 ps over every sink at every corner.
 
 The budget from the pin to the farthest sink is about 250 um of trunk and

@@ -6,7 +6,9 @@ read_db $::env(IN_ODB)
 read_sdc $::env(SDC)
 set_thread_count 4
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# one set a threshold flavour, since a gap takes the implant of its neighbours
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

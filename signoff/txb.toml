@@ -1,5 +1,7 @@
 include = ["signoff/txb.limits.toml", "signoff/txb_sources.toml"]
 design = "design.json"
+# about 50,000 cells and half a million fillers: every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/txb/synth.v"

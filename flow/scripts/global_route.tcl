@@ -62,7 +62,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set_dont_use {*_ASAP7_75t_SL}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# Setup is kept: with setup violations allowed (run r06's first try), hold
+# repair put a 111 ps delay cell on reg_req, shared by every path from it,
+# and setup at SS fell from -48 to -92 ps.
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -55,7 +55,7 @@ if {$cells == 0} {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
-report [expr {$unplaced == 0}] cells [format "%d placed, %.0f um2, utilization %.1f%% with the macros (%d unplaced instances)" \
+report [expr {$unplaced == 0}] cells [format "%d cells, %.0f um2, utilization %.1f%% with the macros (%d unplaced instances)" \
   $cells [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $unplaced]
 set share [expr {100.0 * $slvt / $cells}]
 report [expr {$share <= 35.0}] slvt-share [format "%.1f%% of %d cells are SLVT (%d; at most 35%%)" $share $cells $slvt]
@@ -67,8 +67,11 @@ if {$sensor eq "NULL" || ![$sensor isPlaced]} {
   source flow/scripts/crossbar.tcl
   set crossbar [crossbar_cells]
   set registers [llength [lsearch -all -regexp [lmap inst $crossbar {$inst getName}] {^u_texel_crossbar[./]}]]
+  set loose [llength [lmap inst $crossbar {expr {[$inst isPlaced] ? [continue] : 1}}]]
   if {$registers == 0} {
     report 0 sensor-centroid "no cell under u_texel_crossbar"
+  } elseif {$loose} {
+    report 0 sensor-centroid "$loose crossbar cells are not placed"
   } else {
     set box [$sensor getBBox]
     lassign [centroid $crossbar] centroid_x centroid_y

@@ -154,11 +154,10 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	$(PYTHON_EXE) scripts/def2gds.py $(BUILD)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) -- $(GDS_FILES) \
 	  > $(BUILD)/gds.log
 
-# CI: the flow through global placement and scan stitching, the flow's
-# own checks in both modes, and sign-off's early run on that database
+# CI: the flow through global placement and scan stitching, the floorplan
+# check, and sign-off's early run (constraints in both modes, taps) on that
+# database
 ci-flow: $(BUILD)/3_scan.odb $(BUILD)/ir_floorplan.log
-	IN_ODB=$(BUILD)/3_scan.odb SDC=$(SDC_FUNC) MODE=func $(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(BUILD)/ci_func.log
-	IN_ODB=$(BUILD)/3_scan.odb SDC=$(SDC_SHIFT) MODE=shift $(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(BUILD)/ci_shift.log
 	openroad -exit -no_init -db $(BUILD)/3_scan.odb scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 	signoff run signoff/txb.toml --early $(BUILD)/3_scan.odb --out build/signoff/early
 

@@ -196,9 +196,11 @@ own-checks: $(BUILD)/final.odb
 
 # Everything from the netlist to GDS, then sign-off and the own checks. The
 # sign-off run comes first, since the clock and drop checks read its output.
+# RECORD=--record writes the run's figures to runs/signoff.csv.
+RECORD ?=
 signoff: $(BUILD)/final.gds
 	@status=0; \
-	signoff run signoff/txb.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/txb.toml --out $(SIGNOFF_OUT) $(RECORD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

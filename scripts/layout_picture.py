@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-# usage: $PYTHON_EXE scripts/layout_picture.py DESIGN.def OUT.png [width_px]
+# usage: $PYTHON_EXE scripts/layout_picture.py DESIGN.def OUT.png [width_px] [routes]
+# With "routes", the signal and clock wires on M2 to M7 and the supply
+# straps on M8 and M9 are drawn over the cells.
 import os
 import sys
 
@@ -8,6 +10,7 @@ import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+routes = len(sys.argv) > 4 and sys.argv[4] == "routes"
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -45,6 +48,8 @@ picture = db.Layout()
 picture.dbu = source.dbu
 cell = picture.create_cell("txb")
 kinds = ["die", "cells", "crossbar", "macros", "sensor", "keepout"]
+wire_layers = ["M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"] if routes else []
+kinds += wire_layers
 layers = {kind: picture.layer(number + 1, 0, kind) for number, kind in enumerate(kinds)}
 cell.shapes(layers["die"]).insert(top.bbox())
 for inst in top.each_inst():
@@ -63,6 +68,15 @@ for index in source.layer_indexes():
         for shape in top.shapes(index).each():
             cell.shapes(layers["keepout"]).insert(shape.bbox())
 
+for index in source.layer_indexes():
+    info = source.get_info(index)
+    if info.name in wire_layers:
+        target = layers[info.name]
+        for shape in top.shapes(index).each():
+            cell.shapes(target).insert(shape)
+
+wire_colours = {"M2": 0x95a5a6, "M3": 0x27ae60, "M4": 0x2980b9, "M5": 0x8e44ad,
+                "M6": 0xd35400, "M7": 0xf1c40f, "M8": 0x7f8c8d, "M9": 0x34495e}
 styles = {
     "die": (0x000000, False),
     "cells": (0x5d8aa8, True),
@@ -70,6 +84,9 @@ styles = {
     "keepout": (0xe74c3c, False),
     "sensor": (0xc0392b, True),
 }
+if routes:
+    styles["cells"] = (0xdfe6ea, True)
+    styles.update({name: (wire_colours[name], True) for name in wire_layers})
 path = png_file + ".gds"
 picture.write(path)
 view = lay.LayoutView()

@@ -70,25 +70,30 @@ Open (each listed in `signoff/pending` with its figure):
 
 ## Tools
 
-The project needs, on the path: `signoff` (the sign-off command), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (for
-the layout picture), and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `make model` also needs `rumur` (Debian package).
+The project needs, on the path: `signoff` (the sign-off command; only its
+SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE` (GDS
+stream and layout pictures), and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs `rumur` (Debian
+package).
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching, the flow's checks in both modes, the floorplan check and sign-off's early run |
+| `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching, the floorplan check and sign-off's early run |
 | `make place` | the flow through detailed placement, in `build/txb` |
-| `make cts check-clock repair groute` | clock tree, the clock check, repair and global route |
+| `make cts check-clock repair groute` | clock tree, the clock check on placement parasitics, repair and global route |
+| `make route final gds` | detailed route (8 threads), filler and the final database, DEF and netlist, GDS |
+| `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks` |
+| `make own-checks` | the project's own checks on the final layout: four-state simulation, scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share and sensor place, drop on `VDD_SENSOR` |
 | `make scan-sim` | the scan shift simulation through every chain of the placed design |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | the full sign-off (fails until the routing stages exist) |
 
 `build/` may be a link to a folder elsewhere; each stage is redone when the
-content of its inputs changes.
+content of its inputs changes. The detailed router runs on 8 threads and the
+other stages on 4, so that runs repeat exactly.
 
 ## Documents
 

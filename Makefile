@@ -8,8 +8,10 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 BUILD ?= build/txb
 OPENROAD := openroad -exit -no_init -threads 4
-# the detailed router's threads, pinned so that runs repeat exactly
-DRT_THREADS ?= 8
+# the detailed router's threads, pinned so that runs repeat exactly, and
+# its last iteration (see flow/scripts/detail_route.tcl)
+DRT_THREADS ?= 14
+DRT_END_ITER ?= 6
 PYTHON_EXE ?= /opt/eda/bin/python3
 STAGE_DEPTH ?= 64
 
@@ -130,10 +132,10 @@ $(BUILD)/6_groute.odb: $(BUILD)/groute.sum
 
 # detailed route
 INPUTS_route := $(BUILD)/6_groute.odb flow/scripts/detail_route.tcl $(LIBRARIES) $(SDC_ALL)
-PARAMS_route := DRT_THREADS=$(DRT_THREADS)
+PARAMS_route := DRT_THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER)
 route: $(BUILD)/7_route.odb
 $(BUILD)/7_route.odb: $(BUILD)/route.sum
-	IN_ODB=$(BUILD)/6_groute.odb SDC=$(SDC_FUNC) OUT_ODB=$@ REPORT_DIR=$(BUILD)/route_reports DRT_THREADS=$(DRT_THREADS) \
+	IN_ODB=$(BUILD)/6_groute.odb SDC=$(SDC_FUNC) OUT_ODB=$@ REPORT_DIR=$(BUILD)/route_reports DRT_THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) \
 	  openroad -exit -no_init -threads $(DRT_THREADS) flow/scripts/detail_route.tcl > $(BUILD)/detail_route.log
 
 # filler, supplies, and the final database, DEF and netlist

@@ -17,7 +17,13 @@ file mkdir $reports
 # M2 to M7 carry signals and M4 to M7 the clock, as in global routing;
 # M1 is left to the cells' pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The router stops after DRT_END_ITER iterations. In run r06's first try
+# the markers fell to 221 by the seventh iteration and then by about three an
+# iteration (182 at the thirteenth, Rect Only on M2, M4 and M5), at three
+# minutes each, so the full 64 iterations would have taken two more hours.
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
 detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_end_iter $end_iter \
   -output_maze $reports/maze.log \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -12,6 +12,24 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
 check_placement -verbose
 global_connect
 
+# A net and an instance of one name cannot both stand in a Verilog module:
+# the clock stage names each buffer's output net after the buffer (run r06),
+# so such nets get a suffix. Their wires are untouched.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)
 # the netlist without filler and tap cells, which have no function

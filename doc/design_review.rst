@@ -104,8 +104,8 @@ runs are named by their plusargs (``+test=NAME``).
      - Two dedicated sensor bumps cannot both lie over the 22 um keep-out.
      - The two VDD lattice sites nearest the sensor are given to
        ``VDD_SENSOR``, with its own straps of under 16 ohm.
-     - Floorplan IR run on ``VDD_SENSOR``; sign-off ``ir`` and ``lvs``
-       (not yet run)
+     - Floorplan IR run on ``VDD_SENSOR``; sign-off ``ir`` in run r06
+       (0.33% on ``VDD_SENSOR``) and ``lvs`` (open on 2 signal shorts)
    * - DR-11
      - minor
      - ``alarm`` comes from a scan flip-flop and toggles during shift.
@@ -120,34 +120,40 @@ runs are named by their plusargs (``+test=NAME``).
        common aim after the tree, the SRAMs 35 ps early; skew is measured over
        every sink.
      - Clock tree stage and own clock script: run r05 (hung on leaves) missed
-       at SS with 97.8 ps; the balanced tree is in the routed run
+       at SS with 97.8 ps; run r06, balanced, gives 77.0 ps at SS on the
+       extracted parasitics
    * - DR-13
      - serious
      - 2,320 SRAM inputs need about 27 ps of hold each at FF, beyond the
        repair cap and the channels.
      - SRAMs are clocked 30 to 40 ps early, HB delay cells are allowed, and
        the channels are 12 um wide.
-     - Routed run, hold at FF in both modes (not yet run)
+     - Sign-off ``slack`` in run r06: hold at FF misses by 15.5 ps at 38
+       endpoints in both modes; of the five worst one is a staging SRAM's
+       input (-5.7 ps); 3,616 hold cells, above the 2,300 estimated (open)
    * - DR-14
      - serious
      - Point-fed bumps over the bank rows and staging columns give about 4%
        drop.
      - Each pad feeds the M9 straps under its footprint, M8 and M9 are
        widened over the macros, and static IR is run on the floorplan's grid.
-     - Floorplan IR run; sign-off ``ir`` (not yet run)
+     - Floorplan IR run; sign-off ``ir`` in run r06: VDD 2.52%, VSS 6.51% at
+       the east staging column (open)
    * - DR-15
      - minor
      - An LVT tree from the south-west pin sums to about 363 ps, over 350.
      - SLVT is allowed in the tree, clock wires are estimated on M5 and M7,
        and at most three levels sit below each quadrant tap.
-     - Own clock script at SS (not yet run)
+     - Own clock script at SS in run r06: 358.6 ps on the extracted
+       parasitics, over the limit (open)
    * - DR-16
      - minor
      - The die centre, where the trunk would end, lies in the sensor's
        keep-out.
      - The trunk ends at a buffer outside the keep-out and the H-tree is
        offset from it.
-     - Floorplan check in CI; clock stage (not yet run)
+     - Floorplan check in CI; clock stage in runs r05 and r06 (the trunk ends
+       at ``clk_trunk_2``, outside the keep-out)
    * - DR-17
      - minor
      - A south row mirrored only in x sends read data the wrong way past the

@@ -397,3 +397,15 @@ the zeroing of disabled lanes is not checked there), a careless address unit,
 and throughput, since two slots cannot sustain one quad per cycle. The
 testbench covers reset, the counters, lane zeroing, a careless address unit
 and throughput. The design has no wire registers yet.
+
+RTL freeze
+----------
+
+The RTL (``rtl/``, the macro models and ``design.json``) is frozen at commit
+e087609, the last commit that changed it. The first full pass, run r06, called
+for no RTL change: the bench, coverage, mutants and the sign-off checks of the
+final netlist against the RTL (``rtl``, ``equiv``, ``gatesim``, ``structure``
+and ``crossings``) pass, and no row of *Pukeko-TXB design review* asks for
+one. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit and in the run records.
+

@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. WNS and TNS are setup figures
 at SS in ``func`` mode, with placement parasitics and an ideal clock until a
-clock tree exists, and with global-route parasitics after it. Overflow is the total of a two-iteration global route after
+clock tree exists, with global-route parasitics after it, and from the
+sign-off run on extracted parasitics once the design is routed. Overflow is the total of a two-iteration global route after
 detailed placement, or of the full global route where the run reached it.
 Hold is the worst hold slack at FF. Area is standard-cell area without taps. A dash marks a
 figure the run did not reach.
@@ -65,3 +66,12 @@ figure the run did not reach.
      - 0
      - -
      - 50,008 / 7,474
+   * - `r06 <r06_routed_signoff.rst>`_
+     - 80c9e57
+     - GDS, full sign-off
+     - +9.0
+     - 0
+     - -15.5 (FF)
+     - 0
+     - 256 router, 475 deck
+     - 50,000 / 7,481

@@ -1,7 +1,10 @@
 """Drop map: the static drop of one supply net from the sign-off run's IR
 output, as a PNG heat map (blue: no drop, red: the worst) and a text grid.
 
-    python3 scripts/drop_map.py build/signoff/txb/ir/VDD.voltage.csv 0.7 OUT.png [OUT.txt]
+    python3 scripts/drop_map.py build/signoff/txb/ir/VDD.voltage.csv 0.7 0.7 OUT.png [OUT.txt]
+
+The second argument is the net's nominal voltage (0 for VSS), from which the
+drop is measured; the third is the supply that shares are taken of.
 
 Each pixel is the worst drop among the instances in its bin. Needs only the
 standard library.
@@ -34,13 +37,13 @@ def write_png(path, pixels, width, height):
 
 
 def main(argv):
-    path, supply, out_png = argv[1], float(argv[2]), argv[3]
+    path, supply, share_of, out_png = argv[1], float(argv[2]), float(argv[3]), argv[4]
     points = []
     with open(path) as stream:
         for row in csv.DictReader(stream):
             if not row["Instance"].strip():
                 continue
-            points.append((float(row["X location"]), float(row["Y location"]), supply - float(row["Voltage"])))
+            points.append((float(row["X location"]), float(row["Y location"]), abs(supply - float(row["Voltage"]))))
     if not points:
         print(f"drop_map: no instance voltages in {path}")
         return 1
@@ -59,13 +62,13 @@ def main(argv):
         row = [p for p in row for _ in range(SCALE)]
         pixels.extend([row] * SCALE)
     write_png(out_png, pixels, BINS_X * SCALE, BINS_Y * SCALE)
-    text = [f"{path}: {len(points)} instances, worst drop {1e3 * worst:.2f} mV ({100 * worst / supply:.2f}% of {supply} V)",
+    text = [f"{path}: {len(points)} instances, worst drop {1e3 * worst:.2f} mV ({100 * worst / share_of:.2f}% of {share_of} V)",
             f"x {x0:.1f} to {x1:.1f} um, y {y0:.1f} to {y1:.1f} um; each digit is the worst drop in its bin, 0 to 9 of the worst, north at the top"]
     for j in reversed(range(0, BINS_Y, 6)):
         text.append("".join(" " if grid[j][i] is None else str(min(9, int(10 * grid[j][i] / worst))) for i in range(0, BINS_X, 2)))
     print("\n".join(text))
-    if len(argv) > 4:
-        with open(argv[4], "w") as f:
+    if len(argv) > 5:
+        with open(argv[5], "w") as f:
             f.write("\n".join(text) + "\n")
     return 0
 

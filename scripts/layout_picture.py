@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # usage: $PYTHON_EXE scripts/layout_picture.py DESIGN.def OUT.png [width_px] [routes]
-# With "routes", the signal and clock wires on M2 to M7 and the supply
-# straps on M8 and M9 are drawn over the cells.
+# With "routes", the signal and clock wires on M2 to M7 are drawn over the
+# cells, and the macros over them; the supply grid is left out.
 import os
 import sys
 
@@ -26,6 +26,8 @@ config.lef_files = [os.path.join(lef_dir, name) for name in (
     "fakeregfile_128x64.lef",
 )] + [os.path.join(root, "macros", "thermal_droop_sensor.lef")]
 config.read_lef_with_def = False
+# supply wires on layers of their own, so that only signal wires are drawn
+config.special_routing_suffix = ".SPECIAL"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "KEEPOUT"
 source = db.Layout()
@@ -48,7 +50,7 @@ picture = db.Layout()
 picture.dbu = source.dbu
 cell = picture.create_cell("txb")
 kinds = ["die", "cells", "crossbar", "macros", "sensor", "keepout"]
-wire_layers = ["M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"] if routes else []
+wire_layers = ["M2", "M3", "M4", "M5", "M6", "M7"] if routes else []
 kinds += wire_layers
 layers = {kind: picture.layer(number + 1, 0, kind) for number, kind in enumerate(kinds)}
 cell.shapes(layers["die"]).insert(top.bbox())
@@ -75,8 +77,8 @@ for index in source.layer_indexes():
         for shape in top.shapes(index).each():
             cell.shapes(target).insert(shape)
 
-wire_colours = {"M2": 0x95a5a6, "M3": 0x27ae60, "M4": 0x2980b9, "M5": 0x8e44ad,
-                "M6": 0xd35400, "M7": 0xf1c40f, "M8": 0x7f8c8d, "M9": 0x34495e}
+wire_colours = {"M2": 0xb2bec3, "M3": 0x27ae60, "M4": 0x2980b9, "M5": 0x8e44ad,
+                "M6": 0xd35400, "M7": 0xf1c40f}
 styles = {
     "die": (0x000000, False),
     "cells": (0x5d8aa8, True),
@@ -85,8 +87,9 @@ styles = {
     "sensor": (0xc0392b, True),
 }
 if routes:
-    styles["cells"] = (0xdfe6ea, True)
-    styles.update({name: (wire_colours[name], True) for name in wire_layers})
+    styles = {"die": styles["die"], "cells": (0xdfe6ea, True),
+              **{name: (wire_colours[name], True) for name in wire_layers},
+              "macros": styles["macros"], "keepout": styles["keepout"], "sensor": styles["sensor"]}
 path = png_file + ".gds"
 picture.write(path)
 view = lay.LayoutView()

@@ -11,62 +11,96 @@ counters and a temperature and droop sensor. The block is one flat level,
 `txb`, in ASAP7 at 1.0 GHz, built with the project's own Yosys and OpenROAD
 scripts.
 
-![Placed txb](doc/figures/txb_placed.png)
+![Routed txb](doc/figures/txb_routed.png)
 
-*Placed design of run r04 (commit 042e3f9): bank rows north and south, staging
-columns east, the sensor and its keep-out (red) in the crossbar band.*
+*Routed design of run r06 (commit 80c9e57): signal and clock wires on M2 to M7,
+each layer in a colour of its own and drawn over one another (M4 blue and M7
+yellow show most); bank rows north and south, staging columns east (grey),
+the sensor and its keep-out (red) in the crossbar band. The placed design of
+r04 is in `doc/figures/txb_placed.png`.*
 
-**The design is not signed off.** The flow reaches global routing; detailed
-routing, GDS, extraction and the full sign-off run are still to come.
+**The design is not signed off.** The first full pass (run r06) reaches a
+routed, filled and extracted GDS from `make signoff`, and every check of
+`signoff run` has run in `func` and `shift` at SS, TT and FF. Setup is met in
+every mode and corner; hold at FF, slew, static drop on VSS, the kit's DRC
+deck, two shorts and the router's last markers are open, each listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | +13.8 ps after detailed placement (TNS 0), ideal clock, placement parasitics | r04, 042e3f9 |
-| Placed timing before routing | within 50 ps of the period | met (+13.8 ps) | r04, 042e3f9 |
-| Setup at SS after the clock tree and repair | WNS >= 0 | -14.1 ps (TNS -129.6) on global-route parasitics | r05, 887ee90 |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | SS +4.5 ps, FF -11.9 ps (TNS -120.6) on global-route parasitics | r05, 887ee90 |
+| Clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | +9.0 ps in `func` (sign-off, extracted parasitics); met in `shift` and at TT and FF | r06, 80c9e57 |
+| Placed timing before routing | within 50 ps of the period | met (+13.8 ps, ideal clock) | r04, 042e3f9 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | **miss**: -15.5 ps at FF (38 endpoints), -12.2 ps at SS (3), in both modes; worst `scan_in[12]` to a staging slot's scan input | r06, 80c9e57 |
 | Sustained throughput | >= 0.85 quads per cycle | 0.908 | bench `+test=workload`, 042e3f9 |
 | Latency without conflicts | <= 12 cycles | 9 | bench `+test=peak`, 042e3f9 |
 | Solver grant and pending update | one cycle | one cycle, by construction | bench `+test=conflicts` |
-| Cells as placed | about 48,000 | 44,590 before the clock tree; 50,008 after it, with 3,897 hold cells | r04, r05 |
-| Starting utilization, outline | 48%, 1.5:1 rectangle | 48.0% at floorplan, 51% placed; core 244.0 x 162.8 um | r04, 042e3f9 |
-| Clock insertion delay, skew over every sink | <= 350 ps, <= 80 ps | SS 356.4 / 97.8 ps (miss), TT 278.9 / 75.2, FF 239.8 / 65.6, placement parasitics | r05, 887ee90 |
-| SLVT share | <= 35% of cells | 2.9% (1,453 of 50,008) after repair | r05, 887ee90 |
-| Sensor to crossbar centroid | <= 20 um | 15.3 | r04, 042e3f9 |
-| Static IR drop, VDD | <= 3% | 1.39%, floorplan grid estimate | r04, 042e3f9 |
-| Static IR drop, VDD_SENSOR | <= 2% | 0.34%, floorplan grid estimate | r04, 042e3f9 |
-| Routing layers | signals M1 to M7, power M8 and M9 | as set in the flow; checked by the floorplan check | r04, 042e3f9 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 511 or 512 cells; shift simulation passes on every chain | r04, 042e3f9 |
-| Port budgets, both modes | per interface | constrained; early sign-off passes sdc, constrained and exceptions | r04, 042e3f9 |
+| Cells as placed | about 48,000 | 50,000 in the final layout, with 3,616 hold cells; 44,590 before the clock tree | r06, r04 |
+| Starting utilization, outline | 48%, 1.5:1 rectangle | 48.0% at floorplan, 52.3% final; core 244.0 x 162.8 um | r04, r06 |
+| Clock insertion delay, skew over every sink | <= 350 ps, <= 80 ps | **miss** at SS: 358.6 / 77.0 ps on the extracted parasitics; TT 294.9 / 69.8, FF 266.0 / 70.3 pass; sign-off `clocks` passes | r06, 80c9e57 |
+| SLVT share | <= 35% of cells | 3.4% (1,692 of 50,000), final layout | r06, 80c9e57 |
+| Sensor to crossbar centroid | <= 20 um | 15.4, final layout | r06, 80c9e57 |
+| Static IR drop, VDD and VSS | <= 3% | VDD 2.52%; **miss**: VSS 6.51% (45.6 mV) at the east staging column (sign-off `ir`) | r06, 80c9e57 |
+| Static IR drop, VDD_SENSOR | <= 2% | 0.33% (2.3 mV), from sign-off's IR output | r06, 80c9e57 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals and clock on M2 to M7, supply straps to M9; sign-off `routing` finds no wire above M7 | r06, 80c9e57 |
+| Layout rules | no marker | **miss**: router stopped with 256 markers after seven iterations; kit deck 475 markers in 7 rules on 85 of 425 windows; 2 shorts | r06, 80c9e57 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 511 or 512 cells; the shift simulation of the final layout passes on every chain, with `alarm` low throughout | r06, 80c9e57 |
+| Port budgets, both modes | per interface | sign-off `sdc`, `constrained` and `exceptions` pass in both modes | r06, 80c9e57 |
 
-The IR figures rest on the floorplan's grid with an assumed 50 mW of standard
-cell power and are estimates. Timing through the SRAMs rests on the kit's
-typical-only views, derated by 10%, and is an estimate too.
+Power and drop rest on the workload's activity without cell delays (no
+glitches) and on the macros' stated power, and are estimates. Timing through
+the SRAMs rests on the kit's typical-only views, derated by 10%, and is an
+estimate too. The kit's DRC deck ran on 85 of the die's 425 windows.
 
 ## Status
 
 Closed:
 
 - RTL of every unit at full size, with the reference model, the Murphi models
-  (`make model`) and the self-checking testbench. All nine bench runs pass, with
-  coverage and mutants, in `signoff run --only lock,design,bench,coverage,mutants`.
-- Synthesis, floorplan, power grid, scan insertion, global and detailed
-  placement, driven by make, with placed timing within 50 ps of the period.
-- Clock tree, setup and hold repair at SS and FF, and global route with no
-  overflow (`make groute`).
+  (`make model`) and the self-checking testbench. The RTL is frozen at commit
+  e087609 (see below). Sign-off's `bench`, `coverage`, `mutants`, `rtl`,
+  `equiv`, `gatesim`, `structure` and `crossings` pass on the final netlist of
+  r06; coverage (90% of lines and branches, no exclusions) runs in CI.
+- The flow from synthesis to GDS, driven by make (`make signoff`): floorplan,
+  power grid, scan, placement, the clock tree with its measured balancing,
+  repair at SS and FF, global route with repair on its own parasitics,
+  detailed route, filler, GDS.
+- In the sign-off run of r06: `placement`, `macros`, `grid`, `antenna` (the
+  kit has no antenna rules), `power` (166.8 mW), `parasitics`, `corners`,
+  `clocks`, `sdc`, `constrained`, `exceptions`, `size` and `goals`; setup in
+  every mode and corner, and no open net. In that run these checks failed
+  only on their pending rows, which were written before the layout existed and
+  had to be removed; all of them but `macros` and `power` were run again with
+  `--only` after the removal (`build/signoff/recheck`), as the run record says.
+- Own checks on the final layout: four-state simulation, scan shift through
+  all sixteen chains with `alarm` low, SLVT share, sensor place, drop on
+  `VDD_SENSOR`; clock insertion and skew at TT and FF.
 
-Open (each listed in `signoff/pending` with its figure):
+Open (each listed in `signoff/pending` with its figure and cause):
 
-- Detailed routing, GDS, extraction and the full sign-off run; RTL freeze.
-- Clock insertion delay and skew at SS (356.4 and 97.8 ps); the SRAM clock
-  pins are not hung early as planned, and hold repair added 3,897 delay cells.
-- Setup at SS (-14.1 ps) and hold at FF (-11.9 ps) on the global routes.
-- The sensor's distance to the crossbar centroid rests on a trial placement,
-  and has ranged from 15.3 to 24 um over the runs.
-- `make ci` takes 18 to 24 minutes here, about the 20 minutes it aims at; timing-driven
-  global placement takes 14 of them.
+- Hold at FF: -15.5 ps, 38 endpoints (3 at SS and TT), mostly scan inputs; no
+  hold repair on the extracted parasitics yet.
+- Slew: 81 pins over 320 ps at SS; no design repair after routing yet.
+- Clock insertion at SS on the extracted parasitics: 358.6 ps against 350.
+- Static drop on VSS: 6.51% at the east staging column, against 3%.
+- Routing and layout rules: the router stops after seven iterations with 256
+  markers, 240 of them on the clock trunk's double-width wires, which ASAP7's
+  rectangle-only and width rules refuse; the kit's DRC deck finds 475 markers
+  in 7 rules on a fifth of the die, and lvs 2 shorts at router markers.
+- The clean-clone run of `make signoff`: it reproduced every stage through
+  global route byte for byte, but its detailed route was not run this time
+  (two routers do not fit in this machine's memory together).
+- `make ci` takes 18 to 24 minutes here, about the 20 minutes it aims at.
+
+RTL freeze: the RTL (`rtl/`, the macro models and `design.json`) is frozen at
+commit e087609, the last that changed it; no run, review row or failing test
+of the first full pass called for a change. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit and in `runs/`.
+
+The figures above come from run r06 on commit 80c9e57, recorded in
+`runs/r06_routed_signoff.rst` with excerpts of the reports in `runs/r06/`
+(worst paths, congestion, drop maps), and in `runs/signoff.csv`.
 
 ## Tools
 

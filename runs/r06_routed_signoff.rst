@@ -189,7 +189,11 @@ The scan shift simulation ran on the final netlist, sixteen chains of 511 or
 the sign-off run's extracted SPEF, one session a corner: at SS the latest
 sink is a register of the output queue's gated subtree, 358.6 ps, so insertion
 misses by 8.6 ps on the routes although it met on placement parasitics
-(349.1 ps); skew passes at every corner. The final database holds 3,616 hold
+(349.1 ps); skew passes at every corner. A dump of every sink's arrival at SS from the
+same script (``SINK_DUMP``) gives the registers a mean of 336.5 ps, from
+309.4 to 358.6, and the 32 SRAM clock pins 36.4 ps before that mean on
+average, but from 16.5 to 55.0 ps before it, so not all lie in the planned 30
+to 40 ps; the sensor's pin is at 327.9 ps. The final database holds 3,616 hold
 cells (``HB`` delay cells and ``hold*`` buffers).
 
 Checks first seen failing on a bad input this session: ``check_final.tcl`` on

@@ -83,6 +83,8 @@ Open (each listed in `signoff/pending` with its figure and cause):
   hold repair on the extracted parasitics yet.
 - Slew: 81 pins over 320 ps at SS; no design repair after routing yet.
 - Clock insertion at SS on the extracted parasitics: 358.6 ps against 350.
+  The SRAM clock pins lead the registers' mean by 36.4 ps on average, but
+  from 16.5 to 55.0 ps, not all within the planned 30 to 40 ps.
 - Static drop on VSS: 6.51% at the east staging column, against 3%.
 - Routing and layout rules: the router stops after seven iterations with 256
   markers, 240 of them on the clock trunk's double-width wires, which ASAP7's

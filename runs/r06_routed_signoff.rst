@@ -131,7 +131,14 @@ Every check under "failed" failed only on its pending row ("nothing fails
 under the pending row ...: remove the row"), since those rows were written
 before any layout existed; their items all passed. The rows were removed, and
 ``signoff run --only structure,antenna,crossings,equiv,rtl,placement,gatesim,grid,parasitics,corners,clocks,constrained,sdc,exceptions --out build/signoff/recheck``
-then ran them again (@RECHECK@). ``macros``, ``power`` and ``record`` were not
+then ran them again: 13 passed and ``antenna`` was not applicable (the kit
+has no antenna rules), ending
+
+::
+
+   SIGNOFF PARTIAL txb (not signed off): 13 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, size, frozen, macros, routing, power, ir, drc, lvs, slack, electrical, rebuilt, levels, goals, faults, record
+
+ ``macros``, ``power`` and ``record`` were not
 run again. The open checks, with the tool's own lines:
 
 ::

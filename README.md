@@ -121,14 +121,14 @@ package).
 | `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching, the floorplan check and sign-off's early run |
 | `make place` | the flow through detailed placement, in `build/txb` |
 | `make cts check-clock repair groute` | clock tree, the clock check on placement parasitics, repair and global route |
-| `make route final gds` | detailed route (8 threads), filler and the final database, DEF and netlist, GDS |
+| `make route final gds` | detailed route (14 threads, iterations 0 to 6), filler and the final database, DEF and netlist, GDS |
 | `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks` |
 | `make own-checks` | the project's own checks on the final layout: four-state simulation, scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share and sensor place, drop on `VDD_SENSOR` |
 | `make scan-sim` | the scan shift simulation through every chain of the placed design |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` may be a link to a folder elsewhere; each stage is redone when the
-content of its inputs changes. The detailed router runs on 8 threads and the
+content of its inputs changes. The detailed router runs on 14 threads and the
 other stages on 4, so that runs repeat exactly.
 
 ## Documents

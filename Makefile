@@ -9,9 +9,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/txb
 OPENROAD := openroad -exit -no_init -threads 4
 # the detailed router's threads, pinned so that runs repeat exactly, and
-# its last iteration (see flow/scripts/detail_route.tcl)
+# its last iteration; the stage fails on any marker left
 DRT_THREADS ?= 14
-DRT_END_ITER ?= 6
+DRT_END_ITER ?= 30
 PYTHON_EXE ?= /opt/eda/bin/python3
 STAGE_DEPTH ?= 64
 
@@ -29,7 +29,7 @@ CELLS_MW ?= 50
 SOURCES ?= signoff/txb_sources.toml
 
 .PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch place \
-        scan-sim xprop cts check-clock repair groute route final gds own-checks ci ci-flow model bench \
+        scan-sim xprop cts check-clock check-clock-groute repair groute route eco final gds own-checks ci ci-flow model bench \
         signoff clean FORCE
 
 # Stages rerun when the checksum of their inputs changes, not their dates,
@@ -116,6 +116,10 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.sum
 check-clock: $(BUILD)/4_cts.odb
 	IN_ODB=$(BUILD)/4_cts.odb SDC=$(SDC_FUNC) $(OPENROAD) scripts/check_clock.tcl | tee $(BUILD)/check_clock.log
 
+# the same on global routes
+check-clock-groute: $(BUILD)/6_groute.odb
+	IN_ODB=$(BUILD)/6_groute.odb SDC=$(SDC_FUNC) $(OPENROAD) scripts/check_clock.tcl | tee $(BUILD)/check_clock_groute.log
+
 # setup and hold repair at SS and FF after the tree
 INPUTS_repair := $(BUILD)/4_cts.odb flow/scripts/repair_timing.tcl $(LIBRARIES) $(SDC_ALL)
 repair: $(BUILD)/5_repair.odb
@@ -138,11 +142,20 @@ $(BUILD)/7_route.odb: $(BUILD)/route.sum
 	IN_ODB=$(BUILD)/6_groute.odb SDC=$(SDC_FUNC) OUT_ODB=$@ REPORT_DIR=$(BUILD)/route_reports DRT_THREADS=$(DRT_THREADS) DRT_END_ITER=$(DRT_END_ITER) \
 	  openroad -exit -no_init -threads $(DRT_THREADS) flow/scripts/detail_route.tcl > $(BUILD)/detail_route.log
 
+# ECO on the routed database: extraction, slew and hold repair, incremental
+# route, extraction again; the stage fails on any router marker left
+INPUTS_eco := $(BUILD)/7_route.odb flow/scripts/eco.tcl $(LIBRARIES) $(SDC_ALL)
+PARAMS_eco := DRT_THREADS=$(DRT_THREADS)
+eco: $(BUILD)/8_eco.odb
+$(BUILD)/8_eco.odb: $(BUILD)/eco.sum
+	IN_ODB=$(BUILD)/7_route.odb SDC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) OUT_ODB=$@ REPORT_DIR=$(BUILD)/eco_reports \
+	  DRT_THREADS=$(DRT_THREADS) openroad -exit -no_init -threads $(DRT_THREADS) flow/scripts/eco.tcl > $(BUILD)/eco.log
+
 # filler, supplies, and the final database, DEF and netlist
-INPUTS_final := $(BUILD)/7_route.odb flow/scripts/final.tcl $(LIBRARIES) $(SDC_ALL)
+INPUTS_final := $(BUILD)/8_eco.odb flow/scripts/final.tcl $(LIBRARIES) $(SDC_ALL)
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/final.sum
-	IN_ODB=$(BUILD)/7_route.odb SDC=$(SDC_FUNC) OUT_ODB=$@ OUT_DEF=$(BUILD)/final.def OUT_V=$(BUILD)/final.v \
+	IN_ODB=$(BUILD)/8_eco.odb SDC=$(SDC_FUNC) OUT_ODB=$@ OUT_DEF=$(BUILD)/final.def OUT_V=$(BUILD)/final.v \
 	  $(OPENROAD) flow/scripts/final.tcl > $(BUILD)/final.log
 
 # GDS: the DEF streamed with the kit's layer table, the cells' layouts merged

@@ -211,11 +211,13 @@ Clocking
 --------
 
 ``clk`` enters at the south-west corner, far from the banks and staging
-columns that hold most registers. A buffered trunk with double width and
-spacing runs from the pin towards the die centre and ends at a buffer outside
-the sensor's keep-out, where an H-tree, offset from the keep-out, feeds four
-quadrant taps with at most three levels below each. Clock wires are estimated
-with M5 and M7 resistance. The trunk and tree may use SLVT buffers.
+columns that hold most registers. A buffered trunk runs from the pin towards
+the die centre and ends at a buffer outside the sensor's keep-out, where an
+H-tree, offset from the keep-out, feeds four quadrant taps with at most three
+levels below each. The trunk, the H-tree and the taps have double spacing at
+the default width. Every clock net above the leaves is routed on M6 and M7 and
+estimated with M7 resistance, and the leaves route with the signals. The trunk
+and tree may use SLVT buffers.
 
 The tree builder balances the registers alone. The 33 macro clock pins (16
 banks, 16 staging ports, the sensor) are detached before tree synthesis. Each
@@ -237,7 +239,7 @@ skew, this offset included, within 80 ps over every sink at every corner.
 The budget from the pin to the farthest sink is about 250 um of trunk and
 tree. An idealized LVT tree sums to about 363 ps, over the limit, so SLVT
 buffers are allowed on the trunk and the tree, and wire delay is taken at the
-M5 and M7 resistance on which the tree is routed.
+M7 resistance of the layers on which the tree is routed.
 
 Clock gates sit on the bank read-data registers, the crossbar's lane pairs,
 the staging slot state, the output buffer and the counters. Each gate's
@@ -275,8 +277,9 @@ Floorplan
 
 Data flows from west to east, and fills enter from the north.
 
-The outline is a 1.5:1 rectangle at 48% utilization, counting cells and
-macros over the core. The macros cover 13,300 um\ :sup:`2` (16 banks of
+The die is a 1.5:1 rectangle with the core 2.7 um inside it, at 48%
+utilization, counting cells and macros over the core. The specification limits
+the die to 42,000 um\ :sup:`2`. The macros cover 13,300 um\ :sup:`2` (16 banks of
 702 um\ :sup:`2`, 8 staging macros of 234 um\ :sup:`2` and the sensor). With
 about 6,700 um\ :sup:`2` of standard cells the core is
 (6,700 + 13,300) / 0.48 = 41,700 um\ :sup:`2`, or about 250 by 167 um. The
@@ -309,12 +312,19 @@ Power grid
 ----------
 
 The cluster feeds the block through 16 um bump pads on M9, on a 50 um lattice
-for each of VDD and VSS, the two offset by 25 um. Each pad feeds the M9 straps
-under its footprint, and those strap points are the sources for IR analysis.
+for each of VDD and VSS, the two offset by 25 um. VSS sits 25 um north of VDD in
+the same columns, so that both nets have a column within about 30 um of the
+east and west edges and a row within about 30 um of the north and south edges.
+The lattice is aligned to the sensor, which stands on a VDD row midway between
+two VDD columns. Each pad feeds the M9 straps of its net under its footprint
+(two under a VDD pad, one under a VSS pad), and those strap points are the
+sources for IR analysis.
 Standard-cell rails on M1 and M2 rise through the fewest lower straps that the
 limit needs to a mesh on M8 (horizontal) and M9 (vertical), widened over the
 bank rows and staging columns. No signal uses M8 or M9. The banks' M4 supply
-pins are strapped up through a macro grid.
+pins are strapped up through a macro grid. The via stacks from M5 to M8 have at
+most four rows of cuts, because their M6 pad may be no taller than the 640 nm
+that the kit allows horizontal M6.
 
 The macros alone draw 16 x 2.5 + 8 x 1.2 + 0.6 = 50.2 mW, about 1.2 W/mm\
 :sup:`2` over the core, so static IR is run on the floorplan's grid before

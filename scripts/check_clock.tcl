@@ -32,7 +32,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M7
 # SPEF: a file, or a folder with one extracted file a corner (CORNER.spef),
 # as the sign-off run writes them
 if {[info exists ::env(SPEF)]} {
@@ -46,6 +46,8 @@ if {[info exists ::env(SPEF)]} {
   }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

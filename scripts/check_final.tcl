@@ -1,7 +1,7 @@
 # The final database against the specification's figures that sign-off does
 # not judge: the SLVT share of all cells (at most 35%) and the sensor's
 # distance from the centroid of the crossbar's cells (at most 20 um); cells
-# as placed and utilization are reported.
+# as placed, utilization and the die's aspect (1.5:1) are reported too.
 # usage: openroad -no_init -exit -db build/txb/final.odb scripts/check_final.tcl
 # from the project's root
 
@@ -57,6 +57,10 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 report [expr {$unplaced == 0}] cells [format "%d cells, %.0f um2, utilization %.1f%% with the macros (%d unplaced instances)" \
   $cells [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $unplaced]
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+report [expr {abs($aspect - 1.5) <= 0.002}] outline [format "die %.2f x %.2f um, %.0f um2, aspect %.4f (1.5 +/- 0.002)" \
+  [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] $aspect]
 set share [expr {100.0 * $slvt / $cells}]
 report [expr {$share <= 35.0}] slvt-share [format "%.1f%% of %d cells are SLVT (%d; at most 35%%)" $share $cells $slvt]
 

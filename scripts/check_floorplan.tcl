@@ -101,7 +101,7 @@ report [expr {abs($utilization - 48.0) <= 4.0}] utilization [format "%.1f%% (cel
 # outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set core_aspect [expr {double([$core dx]) / [$core dy]}]
-report [expr {abs($aspect - 1.5) <= 0.03}] outline [format "die %.2f x %.2f um, aspect %.3f (core %.3f; 1.5 +/- 0.03)" \
+report [expr {abs($aspect - 1.5) <= 0.002}] outline [format "die %.2f x %.2f um, aspect %.4f (core %.3f; 1.5 +/- 0.002)" \
   [um [$die dx]] [um [$die dy]] $aspect $core_aspect]
 
 # legalized or global placement

@@ -78,3 +78,9 @@ min = 0.85
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 1.5:1 at 48% starting utilization of the frozen
+# netlist's cells and the 25 macros, core about 39,730 um2 inside a 2.7 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 42000

@@ -8,11 +8,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on
-# M4 to M7, so it is estimated with M5, the most resistive of its upright layers.
-set_wire_rc -clock -layer M5
+# Clock nets above the leaves (trunk, H-tree, taps, delay buffers and the
+# tree's upper levels) are routed on M6 and M7, the leaves with the
+# signals. The platform estimates clock wires at 51 ohm/um, so the upper
+# nets are estimated with M7, the more resistive of the two.
+set_wire_rc -clock -layer M7
 
 set root_net [[$block findBTerm clk] getNet]
 set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -216,8 +218,9 @@ dict for {key net} $macro_taps {
   puts [format "macro tap %-11s %2d clock pins" $key [expr {[llength [$net getITerms]] - 1}]]
 }
 
-# trunk and H-tree at double width and spacing
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Trunk and H-tree at double spacing and the default width. Double width
+# (run r06) made bends and even-multiple widths that the kit's rules forbid.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

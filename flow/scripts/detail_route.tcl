@@ -14,13 +14,11 @@ if {![grt::have_routes]} {
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
-# M2 to M7 carry signals and M4 to M7 the clock, as in global routing;
-# M1 is left to the cells' pins.
-set_routing_layers -signal M2-M7 -clock M4-M7
-# The router stops after DRT_END_ITER iterations. In run r06's first try
-# the markers fell to 221 by the seventh iteration and then by about three an
-# iteration (182 at the thirteenth, Rect Only on M2, M4 and M5), at three
-# minutes each, so the full 64 iterations would have taken two more hours.
+# M2 to M7 carry signals and clock leaves, M6 and M7 the clock's upper
+# nets, as in global routing. M1 is left to the cells' pins.
+set_routing_layers -signal M2-M7 -clock M6-M7
+# The router stops at zero markers or after DRT_END_ITER iterations, and
+# the stage fails on any marker left, after writing the database for a look.
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter $end_iter \
@@ -33,3 +31,7 @@ set markers [detailed_route_num_drvs]
 puts "router markers after the last iteration: $markers"
 
 write_db $::env(OUT_ODB)
+if {$markers > 0} {
+  file copy -force $::env(OUT_ODB) $::env(OUT_ODB).failed
+  error "$markers router markers left after $end_iter iterations"
+}

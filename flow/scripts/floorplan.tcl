@@ -29,20 +29,24 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization 0.48
-set aspect 1.5
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$aspect * $core_height}]
 
+# The die, margins included, is 1.5:1. Its height is a whole number of
+# 0.54 um steps, so that the die width (1.5 times) less the margins falls
+# on the site grid and the core height on the row grid. The step is taken
+# down, because the next one up would exceed the specification's 42,000 um2.
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin [expr {10 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.0f um2 -> %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_area $core_width $core_height $die_width $die_height]
+set step 0.54
+set side [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3.0}]
+set die_height [expr {floor($side / $step) * $step}]
+set die_width [expr {1.5 * $die_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.0f um2 -> %.3f x %.3f um (%.1f%%), die %.3f x %.3f um (%.0f um2)" \
+  $cell_area $macro_area $core_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -195,8 +199,16 @@ place_on_track $sensor [expr {$sensor_x - $sensor_size / 2}] [expr {$sensor_y - 
 
 # sensor keep-out: no cells and no M1 to M5 over its halo
 set keepout [$sensor getBBox]
-set keepout_box [list [expr {[$keepout xMin] - round($halo * $dbu)}] [expr {[$keepout yMin] - round($halo * $dbu)}] \
-                      [expr {[$keepout xMax] + round($halo * $dbu)}] [expr {[$keepout yMax] + round($halo * $dbu)}]]
+# Its lower and upper edges are moved out to the middle of a row: on a row
+# boundary the M1 and M2 rails would be cut under the blockage.
+set row_step [expr {round($row_height * $dbu)}]
+set row_origin [expr {[$core yMin] + $row_step / 2}]
+set keepout_y0 [expr {[$keepout yMin] - round($halo * $dbu)}]
+set keepout_y1 [expr {[$keepout yMax] + round($halo * $dbu)}]
+set keepout_y0 [expr {$keepout_y0 - ($keepout_y0 - $row_origin) % $row_step}]
+set keepout_y1 [expr {$keepout_y1 + ($row_origin - $keepout_y1) % $row_step}]
+set keepout_box [list [expr {[$keepout xMin] - round($halo * $dbu)}] $keepout_y0 \
+                      [expr {[$keepout xMax] + round($halo * $dbu)}] $keepout_y1]
 odb::dbBlockage_create $block {*}$keepout_box
 foreach name {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[$block getTech] findLayer $name] {*}$keepout_box
@@ -221,13 +233,15 @@ foreach row $crossing {
   lassign [$row getOrigin] x0 y
   set x1 [$box xMax]
   odb::dbRow_destroy $row
+  # a piece shorter than the M5 strap pitch (5.4 um) may meet no strap
+  set shortest [expr {round(6.0 * $dbu) / $step}]
   set west_sites [expr {($keep_x0 - $x0) / $step}]
-  if {$west_sites > 0} {
+  if {$west_sites >= $shortest} {
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $step
   }
   set east_x [expr {$x0 + (($keep_x1 - $x0 + $step - 1) / $step) * $step}]
   set east_sites [expr {($x1 - $east_x) / $step}]
-  if {$east_sites > 0} {
+  if {$east_sites >= $shortest} {
     odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $step
   }
 }

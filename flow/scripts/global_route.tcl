@@ -22,7 +22,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # M6 and M7 carry the read-data bits across the sensor's keep-out, where M1
 # to M5 are blocked, so they keep more of their tracks. M2 is held back for
 # pin access.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-M5 0.25
 set_global_routing_layer_adjustment M6 0.15

@@ -98,14 +98,16 @@ stripe_runs M8 $core_y0 $core_y1 [expr {$sensor_y - $pitch / 4}] $bank_rows
 stripe_runs M9 $core_x0 $core_x1 $sensor_x [list [list $staging_x0 $staging_x1]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stack from M5 to M8 leaves a pad on M6 as tall as the M8 strap
+# unless its rows are limited, and horizontal M6 may be at most 640 nm wide.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins on M4, strapped up through M5
 define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 # sensor ground pins on M7 meet the VSS straps of M8
 define_pdn_grid -name sensor -macro -cells thermal_droop_sensor -halo {4 4 4 4} -voltage_domains CORE
@@ -270,9 +272,12 @@ foreach mpin [[[$sensor getMaster] findMTerm VDD_SENSOR] getMPins] {
   }
 }
 
-# Bump sites: 16 um pads on a 50 um lattice for each net, VSS offset by
-# 25 um in both directions.  Each pad becomes a block pin made of the M9
-# strap pieces under its footprint.
+# Bump sites: 16 um pads on a 50 um lattice for each net, VSS 25 um north
+# of VDD in the same columns. With VSS offset east as well (run r06), its
+# east-most column stood 55 um from the staging columns and dropped 6.5%.
+# Each pad becomes a block pin made of the M9 strap pieces of its net
+# under its footprint: two straps under a VDD pad, the column's centre
+# strap under a VSS pad.
 set lattice 50.0
 set die [$block getDieArea]
 proc sites {center low high} {
@@ -288,7 +293,7 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 foreach {name x_center y_center use} [list \
     VDD [expr {$sensor_x - $sites_apart}] $sensor_y POWER \
-    VSS $sensor_x [expr {$sensor_y + $sites_apart}] GROUND] {
+    VSS [expr {$sensor_x - $sites_apart}] [expr {$sensor_y + $sites_apart}] GROUND] {
   foreach x [sites $x_center 0 $die_x1] {
     foreach y [sites $y_center 0 $die_y1] {
       set net_name $name

@@ -19,8 +19,8 @@ set_thread_count 4
 
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 

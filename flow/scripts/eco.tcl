@@ -1,0 +1,289 @@
+# slow and fast corners; the macros have a typical view only, read for both
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners slow fast
+foreach corner {slow fast} kit {SS FF} sensor {ss ff} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit}_nldm_*]] 0]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+  read_liberty -corner $corner macros/thermal_droop_sensor_$sensor.lib
+}
+
+read_db $::env(IN_ODB)
+set ::clock_tree_built 1
+set threads [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : 8}]
+set_thread_count $threads
+
+# setRC.tcl also sets the via resistances in the database, which the
+# extractor reads
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# figures of a step, one line each, with its run time and peak memory
+proc violators {side scene} {
+  set pins {}
+  foreach end [sta::find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max 0] {
+    if {[$end slack] < 0} {
+      dict set pins [sta::get_full_name [$end pin]] [$end slack]
+    }
+  }
+  return $pins
+}
+
+proc peak_memory {} {
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> kilobytes
+  close $status
+  # the next step's peak starts from here
+  set reset [open /proc/self/clear_refs w]
+  puts $reset 5
+  close $reset
+  return [expr {$kilobytes / 1048576.0}]
+}
+
+set ::step_start [clock seconds]
+proc figures {step {markers -}} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set line [format "eco %-13s %7.1f %9.1f" $step \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+  foreach scene {slow fast} {
+    append line [format " %7.1f %8.1f %4d" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]] [dict size [violators min $scene]]]
+  }
+  append line [format " %5d %4d %7s %6d %5.1f" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    $markers [expr {[clock seconds] - $::step_start}] [peak_memory]]
+  puts $line
+  set ::step_start [clock seconds]
+}
+
+# The extractor rewrites every wire it reads and drops the router's patches,
+# so a database is extracted in a session of its own, with sign-off's rules.
+proc extract {odb spef} {
+  set script [file rootname $spef].tcl
+  set out [open $script w]
+  puts $out [list read_db $odb]
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  puts $out [list write_spef $spef]
+  puts $out {puts "extraction peak memory: [exec grep VmHWM /proc/self/status]"}
+  close $out
+  set log [file rootname $spef].log
+  exec openroad -exit -no_init -threads 1 $script > $log 2>@1
+  set text [read [set file [open $log]]]
+  close $file
+  regexp {VmHWM:\s+(\d+)} $text -> kilobytes
+  puts [format "extraction of %s: %.1f GB peak" [file tail $odb] [expr {$kilobytes / 1048576.0}]]
+}
+
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The clock stage names each buffer's output net after the buffer, and the
+# timer reads a SPEF node NAME:N of such a net as pin N of instance NAME, so
+# these clock nets lost nodes and hold at FF read 10 ps better than sign-off
+# on run r06. They get the suffix that the final stage would give them.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# the routed parasitics, read before the constraints (whose port budgets
+# ask for clock arrivals) and again after them, as sign-off does
+write_db $reports/routed.odb
+extract $reports/routed.odb $reports/routed.spef
+file delete $reports/routed.odb
+estimate_parasitics -placement
+read_parasitics $reports/routed.spef
+read_sdc $::env(SDC)
+read_parasitics $reports/routed.spef
+file delete $reports/routed.spef
+puts "eco step          setup SS wns/tns   hold SS wns/tns/ends   hold FF wns/tns/ends  slew  cap markers   time  peak"
+puts "eco                    (ps)      (ps)      (ps)     (ps)         (ps)     (ps)                            (s)  (GB)"
+figures extracted
+
+# clock nets, kept out of every repair
+set clock_nets {}
+foreach net [$block getNets] {
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    dict set clock_nets [$net getName] [list $net [$net isDoNotTouch]]
+    $net setDoNotTouch 1
+  }
+}
+puts "clock nets held: [dict size $clock_nets]"
+
+# each net's pins with their cells and places, to find the nets to route again
+proc pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $places]
+}
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed [$net getName] [pin_places $net]
+  }
+}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# slew and capacitance by Liberty's limits (320 ps on the kit's cells)
+repair_design
+figures "design repair"
+
+# setup at SS, SLVT allowed
+repair_timing -setup
+figures "setup repair"
+
+# hold at both corners, with the HB delay cells and without SLVT, setup kept
+set_dont_use {*_ASAP7_75t_SL}
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+figures "hold repair"
+
+# Hold repair leaves a few endpoints (RSZ-0064). Each gets a delay cell of
+# its own in front, where setup at SS has room for it: about 35 ps at SS for
+# 15 ps at FF.
+set mended 0
+set left {}
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [dict merge [violators min slow] [violators min fast]]
+  if {[dict size $ends] == 0} {
+    break
+  }
+  set left {}
+  foreach name [dict keys $ends] {
+    set pin [sta::find_pin $name]
+    if {[get_property $pin slack_max] < 50} {
+      lappend left $name
+      continue
+    }
+    incr mended
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+  }
+}
+puts "hold endpoints mended by a delay cell: $mended, left without room: [llength $left] $left"
+figures "hold mended"
+
+# New and resized cells are legalized around the others, which stay put.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Every net whose pins changed or moved loses its wire and is routed again.
+# A clock net among them would have been repaired, which is an error.
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net])} {
+    continue
+  }
+  if {[dict exists $clock_nets $name]} {
+    error "clock net $name changed in the repair"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "nets routed again: $rerouted"
+dict for {name held} $clock_nets {
+  lassign $held net before
+  $net setDoNotTouch $before
+}
+
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+figures "global route"
+
+# A pin left without an access point by its new neighbours stops the router
+# (DRT-1231), also on a net that was not touched. That net's wire is
+# destroyed as well and the router run again.
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/route_drc.rpt \
+      -droute_end_iter $end_iter \
+      -output_maze $reports/maze.log \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "route again without the wire of [$net getName], at $inst_name/$pin_name"
+  odb::dbWire_destroy [$net getWire]
+}
+check_antennas -report_file $reports/antenna.rpt
+set markers [detailed_route_num_drvs]
+figures "detailed route" $markers
+
+write_db $::env(OUT_ODB)
+
+# timing on the new routes' parasitics
+extract $::env(OUT_ODB) $reports/eco.spef
+read_parasitics $reports/eco.spef
+figures "extracted" $markers
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay min -scenes {slow fast} -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+# the router's markers, last
+if {$markers > 0} {
+  file copy -force $::env(OUT_ODB) $::env(OUT_ODB).failed
+  error "$markers router markers left after the ECO's route"
+}

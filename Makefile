@@ -221,3 +221,5 @@ signoff: $(BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/views.mk

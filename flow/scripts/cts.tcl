@@ -53,7 +53,8 @@ proc add_clock_buffer {name master x y parent} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # a net named as an instance reads in SPEF as that instance's pins
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $parent
   [$inst findITerm Y] connect $net
@@ -116,17 +117,25 @@ for {set i 0} {$i <= $segments} {incr i} {
 }
 set center_net $parent
 
-# H-tree: upright bar from the centre, two rows of taps
+# H-tree: upright bar from the centre, two rows of taps. The clock gates'
+# taps hang on the centre itself, a buffer ahead of the registers' taps,
+# because a gate and its own subtree come after them: on the branches (run
+# r07's first tree) the gated subtrees were the latest by 60 ps and set the
+# insertion delay.
+set gate_parent [expr {[info exists ::env(GATES_ON_BRANCH)] ? "" : $center_net}]
 set taps {}
 foreach side {south north} sign {-1 1} {
   lassign [clear_of_macros $center_x [expr {$center_y + $sign * $span_y}] $margin] x y
   set branch [add_clock_buffer clk_h_$side $trunk_cell $x $y $center_net]
   dict set branches $side $branch
+  if {[info exists ::env(GATES_ON_BRANCH)]} {
+    set gate_parent $branch
+  }
   lappend trunk_nets $branch
   foreach end {west east} end_sign {-1 1} {
     lassign [clear_of_macros [expr {$center_x + $end_sign * $span_x}] [expr {$center_y + $sign * $span_y}] $margin] x y
     set tap [add_clock_buffer clk_tap_${side}_$end $trunk_cell $x $y $branch]
-    set gate_tap [add_clock_buffer clk_gate_tap_${side}_$end $trunk_cell $x $y $branch]
+    set gate_tap [add_clock_buffer clk_gate_tap_${side}_$end $trunk_cell $x $y $gate_parent]
     lappend trunk_nets $tap $gate_tap
     dict set taps ${side}_$end $tap
     dict set gate_taps ${side}_$end $gate_tap
@@ -175,6 +184,59 @@ foreach quadrant [dict keys $taps] {
   puts [format "tap %-11s %5d registers %4d gates" $quadrant \
     [expr {[llength [[dict get $taps $quadrant] getITerms]] - 1}] \
     [expr {[llength [[dict get $gate_taps $quadrant] getITerms]] - 1}]]
+}
+
+# Each quadrant's registers are split at their median x and y into four
+# groups, each under a buffer of its own at the group's centre. One tree
+# over a quadrant (run r07's first tree) spread its registers over 40 ps.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc split_into_groups {net prefix} {
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle_x [median $xs]
+  set middle_y [median $ys]
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    dict lappend groups [expr {$y < $middle_y ? "s" : "n"}][expr {$x < $middle_x ? "w" : "e"}] $sink
+  }
+  set group_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set found {}
+  dict for {part members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    lassign [clear_of_macros [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $::margin] x y
+    set group [add_clock_buffer ${prefix}_$part $group_cell $x $y $net]
+    foreach sink $members {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $group
+    }
+    lappend found $group
+    puts [format "register group %-40s %4d registers" ${prefix}_$part [llength $members]]
+  }
+  return $found
+}
+set register_roots {}
+dict for {quadrant tap} $taps {
+  lappend register_roots {*}[split_into_groups $tap clk_tap_$quadrant]
 }
 
 # Macro clock pins go on taps of their own beside the register taps, an SRAM
@@ -233,7 +295,7 @@ foreach net $trunk_nets {
 }
 
 # nets behind clock gates get trees of their own
-set tree_nets [concat [dict values $taps] [dict values $gate_taps] [dict values $gates]]
+set tree_nets [concat $register_roots [dict values $gate_taps] [dict values $gates]]
 puts "clock nets below the taps: [llength $tree_nets]"
 
 # a clock gate drives about 32 registers or more
@@ -309,6 +371,8 @@ sta::worst_slack_cmd max
 
 # A gate with a few hundred registers has a subtree two levels deeper than
 # the rest, so it is fed straight from the H-tree branch of its side.
+# Split into groups under buffers of their own (run r07), its subtrees came
+# 40 to 60 ps later still, through the gate's long wires to the groups.
 dict for {gate gated} $gates {
   set ::tree {}
   set count [llength [clock_sinks $gated]]
@@ -362,7 +426,7 @@ proc subtree_sinks {net} {
 
 # roots: name, input pin, kind
 set roots {}
-foreach net [dict values $taps] {
+foreach net $register_roots {
   set inst [[$net getFirstOutput] getInst]
   lappend roots [list [$inst getName] [$inst findITerm A] register $net]
 }
@@ -383,8 +447,23 @@ proc root_mean {root} {
   return [mean_arrival $sinks]
 }
 
+# Delay put in front of some roots speeds up their neighbours on shared
+# nets, so a root can end a round late by more than half a step (18 ps in
+# run r07's first tree). Such a root loses its last delay buffer, and a
+# root that has lost one gets none again, so that the rounds settle.
+proc remove_delay {pin} {
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match clk_delay_* [$buffer getName]]} {
+    error "[$pin getName] is not driven by a delay buffer"
+  }
+  remove_buffers [get_cells [$buffer getName]]
+}
+
 set inserted 0
-set rounds [expr {[info exists ::env(BALANCE_ROUNDS)] ? $::env(BALANCE_ROUNDS) : 8}]
+set removed 0
+set delays [dict create]
+set settled [dict create]
+set rounds [expr {[info exists ::env(BALANCE_ROUNDS)] ? $::env(BALANCE_ROUNDS) : 10}]
 for {set round 0} {$round < $rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
@@ -415,7 +494,15 @@ for {set round 0} {$round < $rounds} {incr round} {
     if {$round == 0} {
       puts [format "  %-45s %-8s %6.1f ps, aim %6.1f" $name $kind $mean $wanted]
     }
-    if {$wanted - $mean < 0.5 * $delay_step} {
+    if {$mean - $wanted >= 0.5 * $delay_step && [dict exists $delays $name] && [dict get $delays $name] > 0} {
+      remove_delay $pin
+      dict incr delays $name -1
+      dict set settled $name 1
+      incr removed
+      incr early
+      continue
+    }
+    if {$wanted - $mean < 0.5 * $delay_step || [dict exists $settled $name]} {
       continue
     }
     # the buffer goes beside the root, between it and its parent net
@@ -425,17 +512,65 @@ for {set round 0} {$round < $rounds} {incr round} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
     [$pin getNet] setSigType CLOCK
+    dict incr delays $name
     incr inserted
     incr early
   }
   set spread [lsort -real $spread]
-  puts [format "balancing round %d: register aim %.1f ps, roots from %.1f to %+.1f ps of their aim, %d delayed" \
+  puts [format "balancing round %d: register aim %.1f ps, roots from %.1f to %+.1f ps of their aim, %d changed" \
     $round $aim [lindex $spread 0] [lindex $spread end] $early]
   if {$early == 0} {
     break
   }
 }
-puts "delay buffers in front of subtree roots: $inserted"
+puts "delay buffers in front of subtree roots: [expr {$inserted - $removed}] ($inserted put in, $removed taken out)"
+
+# A register that the tree builder hung a level or two above its
+# neighbours can arrive 40 ps ahead of its subtree (run r07) and set the
+# skew. Every register more than half a step ahead of the SRAMs' aim gets
+# a delay buffer of its own.
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+proc register_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend found $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[register_sinks [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+set floor [expr {$aim - $sram_lead - 0.5 * $delay_step}]
+set ahead 0
+foreach iterm [register_sinks $root_net] {
+  set inst [$iterm getInst]
+  if {[rise_arrival $iterm] >= $floor} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set buffer_name clk_delay_register_$ahead
+  insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin [$iterm getName]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  [$iterm getNet] setSigType CLOCK
+  incr ahead
+}
+puts [format "registers ahead of %.1f ps, each given a delay buffer: %d" $floor $ahead]
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max

@@ -210,14 +210,22 @@ its supply pins on M7, since M1 to M5 are blocked over it and its 4 um halo.
 Clocking
 --------
 
-``clk`` enters at the south-west corner, far from the banks and staging
-columns that hold most registers. A buffered trunk runs from the pin towards
-the die centre and ends at a buffer outside the sensor's keep-out, where an
-H-tree, offset from the keep-out, feeds four quadrant taps with at most three
-levels below each. The trunk, the H-tree and the taps have double spacing at
-the default width. Every clock net above the leaves is routed on M6 and M7 and
-estimated with M7 resistance, and the leaves route with the signals. The trunk
-and tree may use SLVT buffers.
+``clk`` enters at the south-west corner, far from the banks and staging columns
+that hold most registers. A buffered trunk runs from the pin towards the die
+centre and ends at a buffer outside the sensor's keep-out, where an H-tree,
+offset from the keep-out, feeds four quadrant taps. The trunk, the H-tree and
+the taps have double spacing at the default width. Every clock net above the
+leaves is routed on M6 and M7 and estimated with M7 resistance, and the leaves
+route with the signals. The trunk and tree may use SLVT buffers.
+
+Each quadrant has a register tap and a clock-gate tap. The register tap
+drives four buffers, one for each quarter of the quadrant's registers split
+at their median position, and the tree builder builds a subtree under each.
+The clock-gate taps hang on the trunk's last net, a level ahead of the
+register taps, because a gate and its own subtree follow them. A gate with
+more than 256 registers is fed straight from its side's H-tree branch. In run
+r07 a tree over a whole quadrant spread its registers over 40 ps, and gate
+taps on the branches made the gated subtrees 60 ps later than the others.
 
 The tree builder balances the registers alone. The 33 macro clock pins (16
 banks, 16 staging ports, the sensor) are detached before tree synthesis. Each
@@ -226,15 +234,18 @@ register tap (the sensor has a tap of its own). Run r05 hung these buffers on
 the registers' leaves instead; their wires, up to 180 um long, loaded those
 nets, and skew at SS reached 98 ps.
 
-The tree builder builds each tap's and each clock gate's subtree on its own,
-and their mean arrivals differ by up to 45 ps. After the tree, every subtree
-root (a register tap, a clock gate, a macro's buffer) that arrives early gets
-delay buffers in front of it, one per round, re-timed after each round. This
-stops once the mean arrival of the root's sinks is within half a buffer's
-delay of its aim. The aim is the latest register subtree's mean, taken before
-any delay is added, and 35 ps less for the SRAMs, so that their 50 ps hold is
-met with few delay cells. Insertion delay must stay at or under 350 ps and
-skew, this offset included, within 80 ps over every sink at every corner.
+The tree builder builds each subtree on its own, and their mean arrivals
+differ by up to 90 ps. After the tree, every subtree root (a register group's
+buffer, a clock gate, a macro's buffer) that arrives early gets delay buffers
+in front of it, one per round, re-timed after each round, until the mean
+arrival of its sinks is within half a buffer's delay (about 10 ps at SS) of
+its aim. A root that ends a round more than that late loses its last delay
+buffer and gets no more. The aim is the latest register subtree's mean, taken
+before any delay is added, and 35 ps less for the SRAMs, so that their 50 ps
+hold is met with few delay cells. A register that still arrives more than
+half a step ahead of the SRAMs' aim gets a delay buffer of its own. Insertion
+delay must stay at or under 350 ps and skew, this offset included, within
+80 ps over every sink at every corner.
 
 The budget from the pin to the farthest sink is about 250 um of trunk and
 tree. An idealized LVT tree sums to about 363 ps, over the limit, so SLVT

@@ -75,3 +75,12 @@ figure the run did not reach.
      - 0
      - 256 router, 475 deck
      - 50,000 / 7,481
+   * - `r07 <r07_outline_grid_clock.rst>`_
+     - 05a8bbe
+     - detailed route, stopped
+     - +7.2
+     - 0
+     - -3.8 (FF)
+     - 0
+     - -
+     - 49,916 / 7,470

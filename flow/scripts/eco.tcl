@@ -54,7 +54,6 @@ proc peak_memory {} {
 set ::step_start [clock seconds]
 proc figures {step {markers -}} {
   set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
   set line [format "eco %-13s %7.1f %9.1f" $step \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
   foreach scene {slow fast} {
@@ -76,13 +75,14 @@ proc extract {odb spef} {
   puts $out "define_process_corner -ext_model_index 0 X"
   puts $out [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
   puts $out [list write_spef $spef]
-  puts $out {puts "extraction peak memory: [exec grep VmHWM /proc/self/status]"}
+  puts $out {regexp {VmHWM:\s+\d+} [read [open /proc/self/status]] peak}
+  puts $out {puts $peak}
   close $out
   set log [file rootname $spef].log
   exec openroad -exit -no_init -threads 1 $script > $log 2>@1
-  set text [read [set file [open $log]]]
+  set file [open $log]
+  regexp {VmHWM:\s+(\d+)} [read $file] -> kilobytes
   close $file
-  regexp {VmHWM:\s+(\d+)} $text -> kilobytes
   puts [format "extraction of %s: %.1f GB peak" [file tail $odb] [expr {$kilobytes / 1048576.0}]]
 }
 
@@ -94,8 +94,9 @@ proc read_parasitics {spef} {
 
 # The clock stage names each buffer's output net after the buffer, and the
 # timer reads a SPEF node NAME:N of such a net as pin N of instance NAME, so
-# these clock nets lost nodes and hold at FF read 10 ps better than sign-off
-# on run r06. They get the suffix that the final stage would give them.
+# these clock nets lost nodes: hold at FF read -5.8 ps on run r06's routes,
+# against sign-off's -15.5 ps. They get the suffix that the final stage would
+# give them.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -120,25 +121,105 @@ read_parasitics $reports/routed.spef
 read_sdc $::env(SDC)
 read_parasitics $reports/routed.spef
 file delete $reports/routed.spef
-puts "eco step          setup SS wns/tns   hold SS wns/tns/ends   hold FF wns/tns/ends  slew  cap markers   time  peak"
-puts "eco                    (ps)      (ps)      (ps)     (ps)         (ps)     (ps)                            (s)  (GB)"
-figures extracted
+puts [format "eco %-13s %17s %21s %21s %5s %4s %7s %6s %5s" "" "setup SS (ps)" "hold SS (ps)" "hold FF (ps)" \
+  slew cap router time peak]
+puts [format "eco %-13s %7s %9s %7s %8s %4s %7s %8s %4s %5s %4s %7s %6s %5s" step wns tns wns tns ends wns tns ends \
+  pins pins markers (s) (GB)]
+figures routed
 
-# clock nets, kept out of every repair
+# a wire encoded again with every path of the given type, FIXED or ROUTED;
+# the router writes only these opcodes
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      lappend ops [list path [$decoder getLayer]]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      lappend ops [list rule [$decoder getRule]]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend ops [list point {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend ops [list point {*}[$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend ops [list via [$decoder getTechVia]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      # the decoder's getRect has no Tcl binding; the deltas follow the opcode
+      set at [$decoder getJunctionId]
+      lappend ops [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$at + $offset}]}]]
+    } else {
+      error "[$net getName]: wire opcode $op"
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach op $ops {
+    set values [lrange $op 1 end]
+    switch [lindex $op 0] {
+      path { set layer [lindex $values 0]; set rule {} }
+      rule { set rule $values }
+      point {
+        if {$layer ne ""} {
+          $encoder newPath $layer $type {*}$rule
+          set layer ""
+        }
+        $encoder addPoint {*}$values
+      }
+      via - rect {
+        if {$layer ne ""} {
+          error "[$net getName]: a path without a point"
+        }
+        if {[lindex $op 0] eq "via"} {
+          $encoder addTechVia {*}$values
+        } else {
+          $encoder addRect {*}$values
+        }
+      }
+    }
+  }
+  $encoder end
+}
+
+proc wire_shape {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count]]}
+}
+
+# Clock nets are kept out of every repair. The router also rips up wires
+# beside its markers: on run r06's routes it moved 87 clock nets, the delay
+# buffer ahead of the texel output's clock gate got 39 ps faster, and hold at
+# FF fell to -23.4 ps at 247 endpoints. The router takes a net whose wire is
+# FIXED as fixed, so the clock wires above the leaves, on M6 and M7 away from
+# the cells' pins, are FIXED until after the route. With every clock wire
+# FIXED, r06's route still had 6,160 markers after the first iteration,
+# against 1,533 without, so the leaves, which reach every register's pin,
+# are left to the router.
 set clock_nets {}
+set fixed 0
 foreach net [$block getNets] {
   set clock [expr {[$net getSigType] eq "CLOCK"}]
+  set leaf 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
       set clock 1
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+        set leaf 1
+      }
     }
   }
   if {$clock} {
-    dict set clock_nets [$net getName] [list $net [$net isDoNotTouch]]
+    dict set clock_nets [$net getName] [list $net [$net isDoNotTouch] [wire_shape $net]]
     $net setDoNotTouch 1
+    if {!$leaf && [$net getWire] ne "NULL"} {
+      set_wire_type $net FIXED
+      incr fixed
+    }
   }
 }
-puts "clock nets held: [dict size $clock_nets]"
+puts "clock nets held: [dict size $clock_nets], wires fixed above the leaves: $fixed"
 
 # each net's pins with their cells and places, to find the nets to route again
 proc pin_places {net} {
@@ -163,8 +244,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# slew and capacitance by Liberty's limits (320 ps on the kit's cells)
-repair_design
+# Slew and capacitance by Liberty's limits (320 ps on the kit's cells). The
+# resizer places its buffers by the Steiner estimate, which put the far loads
+# of a BUFx6f with 33 loads under 320 ps where the extraction reads 346 ps
+# (run r06); a margin of 10% left 35 pins over the limit, one of 20% none.
+repair_design -slew_margin 20
 figures "design repair"
 
 # setup at SS, SLVT allowed
@@ -177,9 +261,9 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
 figures "hold repair"
 
-# Hold repair leaves a few endpoints (RSZ-0064). Each gets a delay cell of
-# its own in front, where setup at SS has room for it: about 35 ps at SS for
-# 15 ps at FF.
+# Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of
+# its own in front, where setup at SS has room for it: HB1xp67 adds about
+# 35 ps at SS for 15 ps at FF.
 set mended 0
 set left {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -195,8 +279,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     incr mended
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
-      -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
   }
 }
 puts "hold endpoints mended by a delay cell: $mended, left without room: [llength $left] $left"
@@ -204,14 +287,20 @@ figures "hold mended"
 
 # New and resized cells are legalized around the others, which stay put.
 set locked {}
+set moving 0
 foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    incr moving
   }
 }
+puts "new and resized cells to legalize: $moving"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -230,16 +319,13 @@ foreach net [$block getNets] {
   if {[dict exists $clock_nets $name]} {
     error "clock net $name changed in the repair"
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
   incr rerouted
 }
 puts "nets routed again: $rerouted"
-dict for {name held} $clock_nets {
-  lassign $held net before
-  $net setDoNotTouch $before
-}
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 figures "global route"
@@ -247,7 +333,7 @@ figures "global route"
 # A pin left without an access point by its new neighbours stops the router
 # (DRT-1231), also on a net that was not touched. That net's wire is
 # destroyed as well and the router run again.
-set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -265,9 +351,24 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[dict exists $clock_nets [$net getName]]} {
+    error "clock net [$net getName] has no access point at $inst_name/$pin_name"
+  }
   puts "route again without the wire of [$net getName], at $inst_name/$pin_name"
   odb::dbWire_destroy [$net getWire]
 }
+set moved {}
+dict for {name held} $clock_nets {
+  lassign $held net touch shape
+  $net setDoNotTouch $touch
+  if {[$net getWire] ne "NULL"} {
+    set_wire_type $net ROUTED
+  }
+  if {[wire_shape $net] ne $shape} {
+    lappend moved $name
+  }
+}
+puts "clock nets whose wires changed: [llength $moved] [lrange $moved 0 9]"
 check_antennas -report_file $reports/antenna.rpt
 set markers [detailed_route_num_drvs]
 figures "detailed route" $markers
@@ -277,10 +378,19 @@ write_db $::env(OUT_ODB)
 # timing on the new routes' parasitics
 extract $::env(OUT_ODB) $reports/eco.spef
 read_parasitics $reports/eco.spef
-figures "extracted" $markers
+figures eco $markers
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -scenes {slow fast} -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+# Shift mode's constraints read over the functional ones give its setup
+# exactly (run r06: 453.6 ps at SS, as sign-off), since its port budgets are
+# the larger ones. Its hold does not come out right this way; sign-off found
+# it equal to the functional hold on run r06.
+read_sdc $::env(SDC_SHIFT)
+set slow [sta::find_scene slow]
+puts [format "eco %-13s %7.1f %9.1f" "shift setup" [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
 
 # the router's markers, last
 if {$markers > 0} {

@@ -9,14 +9,14 @@ time those copies, and the views that ``make views`` writes for it. The ports
 and their behaviour are specified in *Pukeko-TXB interface*, and the design
 itself in *Pukeko-TXB implementation plan*.
 
-Figures marked (run r06) come from the routed layout of run r06 (commit
-80c9e57) and are replaced by those of each new layout.
+Figures marked (run r08) come from the routed layout of run r08, release
+1.0, and are replaced by those of each new layout.
 
 Outline and orientation
 -----------------------
 
-The die is 249.426 by 168.210 um, 41,956 um\ :sup:`2` (run r06), with its
-origin at the lower-left corner. The core sits 2.7 um inside each edge. The
+The die is 250.290 by 166.860 um, 41,763 um\ :sup:`2` and exactly 1.5:1, with
+its origin at the lower-left corner. The core sits 2.7 um inside each edge. The
 views describe the block in R0 (N), and the abstract carries no SYMMETRY
 statement. A mirrored copy would move its pins to the opposite edge and its
 bump sites with them, which the cluster's floorplan and bump lattice would
@@ -41,39 +41,39 @@ edges and of y on the west and east edges.
      - Ports
      - Edge
      - Layers
-     - Position (run r06)
+     - Position (run r08)
    * - request
      - ``req_valid``, ``req_ready``, ``req_addr``, ``req_mask``, ``req_tag``
      - west
      - M4, M6
-     - 66.7 to 104.5 um
+     - 69.1 to 98.4 um
    * - fill
      - ``fill_valid``, ``fill_beat``, ``fill_line``, ``fill_data``,
        ``fill_credit``
      - north
      - M5, M7
-     - 33.6 to 182.8 um
+     - 34.6 to 183.8 um
    * - texels
      - ``tex_valid``, ``tex_ready``, ``tex_tag``, ``tex_data``
      - east
      - M4, M6
-     - 21.5 to 128.9 um
+     - 20.8 to 126.3 um
    * - register port and alarm
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
        ``reg_rdata``, ``alarm``
      - south
      - M5, M7
-     - 191.4 to 206.0 um
+     - 178.4 to 207.0 um
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - 2.0 to 52.3 um
+     - 2.0 to 75.7 um
    * - clock and reset
      - ``clk``, ``rst_n``
      - south
      - M5
-     - 4.0 and 85.3 um
+     - 4.0 and 75.8 um
 
 A pin is 24 nm wide and 84 nm deep on M4 and M5, and 32 nm wide and 69 nm
 deep on M6 and M7. ``clk`` reaches 0.4 um into the die. The exact shapes are
@@ -84,33 +84,37 @@ Supplies and bumps
 
 The block has three supply nets, VDD and VSS for the logic and the memories,
 and ``VDD_SENSOR`` for the thermal and droop sensor alone. Each is fed from
-bumps on 16 um pads. A bump pin in the abstract is the pair of M9 straps of
-its net under the pad's footprint, 10 um apart. A pad's footprint also covers
-a strap of the other net at its centre, so a bump must reach the block's M9
-only on the pin shapes.
+bumps on 16 um pads. A bump pin in the abstract is made of the M9
+straps of its net under the pad's footprint: two straps 10 um apart under a
+VDD pad, the centre strap under a VSS pad. A pad's footprint also covers
+straps of the other net, so a bump must reach the block's M9 only on the pin
+shapes.
 
-The sites lie on a 50 um lattice for each net, VSS offset from VDD by 25 um
-in both directions. The pad centres are in um from the die's origin.
+The sites lie on a 50 um lattice for each net, in the same columns, with VSS
+25 um north of VDD. The lattice is aligned to the sensor. The pad centres are
+in um from the die's origin. The pins of the VSS rows nearest the north and
+south edges cover only the part of the pad over the mesh, which ends at the
+core's edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - x (run r06)
-     - y (run r06)
-     - Sites (run r06)
+     - x (run r08)
+     - y (run r08)
+     - Sites
    * - VDD
-     - 18.657, 68.657, 118.657, 168.657, 218.657
-     - 34.12, 84.12, 134.12
+     - 19.883, 69.883, 119.883, 169.883, 219.883
+     - 33.48, 83.48, 133.48
      - 13, all crossings but the two of ``VDD_SENSOR``
    * - ``VDD_SENSOR``
-     - 118.657, 168.657
-     - 84.12
+     - 119.883, 169.883
+     - 83.48
      - 2
    * - VSS
-     - 43.657, 93.657, 143.657, 193.657
-     - 9.12, 59.12, 109.12, 159.12
-     - 16
+     - 19.883, 69.883, 119.883, 169.883, 219.883
+     - 8.48, 58.48, 108.48, 158.48
+     - 20
 
 ``VDD_SENSOR`` is not joined to VDD anywhere, in the block or at the top. Its
 two sites are the VDD lattice's two sites beside the sensor, but they carry
@@ -123,10 +127,10 @@ The block takes part of the static IR drop budget, measured from its bump
 pins to its cells at the workload's power: 3% on VDD and on VSS, and 2% on
 ``VDD_SENSOR``. Drops along a hierarchy add, so the top must hold its drop,
 from the supply to these bumps, within what the chip allows beyond the
-block's share. At TT (0.7 V) and the workload's 166.8 mW (run r06), the block
-dropped 2.52% (17.7 mV) on VDD (run r06), 6.51% (45.6 mV) on VSS at the east
-staging column (run r06), which misses its share and is open, and 0.33%
-(2.32 mV) on ``VDD_SENSOR`` (run r06).
+block's share. At TT (0.7 V) and the workload's 167.1 mW (run r08), the block
+dropped 3.68% (25.8 mV) on VDD and 4.63% (32.4 mV) on VSS at the east staging
+column, which miss its share and are open, and 0.33% (2.32 mV) on
+``VDD_SENSOR`` (run r08).
 
 Clock
 -----
@@ -138,39 +142,39 @@ clock edge to the pin, and the block's tree adds its insertion delay.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r06)
+   * - Figure (run r08)
      - SS
      - TT
      - FF
    * - Mean arrival at the registers, sign-off
-     - 312.4 ps
-     - 252.5 ps
-     - 222.0 ps
+     - 278.7 ps
+     - 222.5 ps
+     - 193.9 ps
    * - Latest arrival over all sinks, macros included
-     - 358.6 ps
-     - 294.9 ps
-     - 266.0 ps
+     - 323.2 ps
+     - 255.6 ps
+     - 226.3 ps
    * - Skew over all sinks
-     - 77.0 ps
-     - 69.8 ps
-     - 70.3 ps
+     - 70.9 ps
+     - 53.4 ps
+     - 50.0 ps
    * - Clock tree path in the Liberty view, min to max (rise)
-     - 250.8 to 331.6 ps
-     - 202.1 to 274.6 ps
-     - 176.5 to 248.7 ps
+     - 222.4 to 297.7 ps
+     - 179.6 to 237.1 ps
+     - 157.5 to 210.9 ps
 
 The first three rows are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin
 and with the 5% on-chip variation derates of sign-off. The mean arrival is
 the sign-off run's, and the latest arrival and the skew are from the
-project's clock check on the sign-off run's parasitics, whose 350 ps
-limit the SS figure misses. The Liberty views leave out the pin's driver and
+project's clock check on the sign-off run's parasitics, within its 350 ps
+and 80 ps limits. The Liberty views leave out the pin's driver and
 the derates, which the top applies itself.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The top must clock the neighbours' registers that exchange
 data with the block at the block's pin arrival plus that mean, at each
-corner. Sign-off found the registers on port paths within 18.9 ps (SS),
-21.7 ps (TT) and 24.6 ps (FF) of the mean (run r06), against a limit of
+corner. Sign-off found the registers on port paths within 18.3 ps (SS),
+17.6 ps (TT) and 17.5 ps (FF) of the mean (run r08), against a limit of
 50 ps.
 
 Port budgets and neighbours
@@ -227,24 +231,24 @@ Scan
 
 With ``scan_en`` high the block's flip-flops shift in sixteen chains, from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 9 holds 511 cells and the others 512
-(run r06), 8,191 in all, and the reset synchronizer is on none of them. The
+(run r08), 8,191 in all, and the reset synchronizer is on none of them. The
 chains invert between cells. The chain list among the views gives each
 chain's cells in order from ``scan_in`` with the position's parity, which is
 1 where the cell's output carries the shifted bit inverted. So ``scan_out``
 shows each bit as shifted in after a chain of 512 cells and inverted after
-chain 9 (run r06).
+chain 9 (run r08).
 
 Shift runs at 100 MHz (``shift`` mode, 10 ns), with a 2.0 ns budget on all
 ports, and capture at speed is timed as ``func``. ``alarm`` stays low while
 ``scan_en`` is high. The shift simulation of the final layout passed on all
-sixteen chains (run r06).
+sixteen chains (run r08).
 
 Power
 -----
 
 Sign-off's power check ran the bench's workload (``+test=workload``) on the
 final netlist with extracted parasitics, in ``func`` at TT, and gave the
-figures below (run r06). They leave out glitches, since the activity comes
+figures below (run r08). They leave out glitches, since the activity comes
 from a simulation without cell delays, and the memories and the sensor count
 only with what their Liberty views and sign-off's configuration state
 (2.5 mW a bank, 1.2 mW a staging macro, 0.6 mW the sensor).
@@ -252,21 +256,21 @@ only with what their Liberty views and sign-off's configuration state
 .. list-table::
    :header-rows: 1
 
-   * - Part (run r06)
+   * - Part (run r08)
      - Power
    * - macros
-     - 140.1 mW
+     - 140.0 mW
    * - clock network
-     - 7.5 mW
-   * - registers
      - 7.8 mW
+   * - registers
+     - 7.7 mW
    * - logic
      - 11.5 mW
    * - total
-     - 166.8 mW, of which 3.2 mW leakage
+     - 167.1 mW, of which 3.2 mW leakage
 
 The 0.6 mW of the sensor is drawn from ``VDD_SENSOR``, and the rest from VDD.
-The 96 copies draw about 16.0 W at TT on this workload (run r06).
+The 96 copies draw about 16.0 W at TT on this workload (run r08).
 
 Sensor
 ------
@@ -275,8 +279,8 @@ The thermal and droop sensor (``thermal_droop_sensor``, instance
 ``u_sensor``) is a black box. Its views in the project, a LEF, a Liberty view
 at each corner and a Verilog stub, are written from the sensor's figures and
 copied among the block's views. It stands in R0 with its lower-left corner
-at (136.657, 77.120) um (run r06), its centre 15.4 um from the centroid of
-the crossbar's cells (run r06). Its signal pins are on M6 on its west and
+at (137.883, 76.480) um (run r08), its centre 15.0 um from the centroid of
+the crossbar's cells (run r08). Its signal pins are on M6 on its west and
 east edges, and its ``VDD_SENSOR`` and VSS pins are straps on M7.
 
 The views against the power-management team's figures:
@@ -328,42 +332,26 @@ the kit's typical-only SRAM views, by 10% instead of 5%.
 Sign-off status
 ---------------
 
-The block is not signed off. Run r06 is the first full sign-off of the routed
-layout. In it the following checks passed, or failed only on a pending row
-written before the layout existed while all their items passed, and those
-rows have since been removed: bench, coverage, mutants, gate simulation,
-equivalence to the synthesized netlist and to the RTL, structure, crossings,
-size, placement, macros, grid, power, parasitics, corners, clocks, SDC,
-constrained paths, exceptions and goals. Setup is met in both modes at all
-corners, by 9.0 ps at SS in ``func`` (run r06). ``antenna`` does not apply,
-since the kit has no antenna rules.
-
-Open in run r06:
+The block is not signed off. Release 1.0 is the layout of run r08, whose
+sign-off failed on three checks and passed the other 24, routing, DRC and LVS
+among them, with setup met in both modes at all corners (+7.9 ps at SS in
+``func``). ``antenna`` does not apply, since the kit has no antenna rules.
+Every own check passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure (run r06)
+   * - Open item
+     - Figure (run r08)
+   * - static drop at the east staging column
+     - VDD 3.68%, VSS 4.63%, against 3%
    * - hold at FF
-     - -15.5 ps, 38 endpoints (3 at SS and TT), worst ``scan_in[12]`` to a
-       staging slot's scan input
-   * - slew at SS
-     - 81 pins over 320 ps
-   * - drop on VSS
-     - 6.51% against 3%
-   * - clock insertion at SS, project's check
-     - 358.6 ps against 350 ps
-   * - routing
-     - 256 router markers, 2 shorts
-   * - DRC, kit deck
-     - 475 markers in 7 rules on 85 of 425 windows
-   * - LVS
-     - 2 shorts
+     - -3.1 ps at 4 of 18,811 endpoints, scan inputs of crossbar registers
+   * - slew
+     - 110 pins over 320 ps at SS, worst 489.5 ps
 
 Views made from this layout carry these open items with them. The run is
-recorded in *r06: balanced clock tree, detailed route, GDS and the first full
-sign-off*.
+recorded in *r08: closure run from a clean clone, release 1.0*.
 
 Views
 -----
@@ -426,8 +414,8 @@ get the slow clock-to-output and hide hold misses at the top. The models are
 written from a copy of the ``func`` SDC without ``set_driving_cell``, since
 the tool counts an input's driving cell into its arcs and the clock port's
 into every arc, which would show the top less hold than flat timing does.
-With the data inputs' drivers left in, the FF model asked 2.4 to 9.9 ps less
-hold of those inputs (run r06). The models carry no on-chip variation
+With the data inputs' drivers left in, the FF model of run r06 asked 2.4 to
+9.9 ps less hold of those inputs. The models carry no on-chip variation
 derates, input delays or output loads, and their output tables span 2.9 to
 184 fF. ``scan_en`` has no arc, being held at 0 in ``func``, and ``rst_n`` has
 no hold check. There is no model of ``shift`` mode.

@@ -242,7 +242,11 @@ arrival of its sinks is within half a buffer's delay (about 10 ps at SS) of
 its aim. A root that ends a round more than that late loses its last delay
 buffer and gets no more. The aim is the latest register subtree's mean, taken
 before any delay is added, and 35 ps less for the SRAMs, so that their 50 ps
-hold is met with few delay cells. A register that still arrives more than
+hold is met with few delay cells. The SRAMs' lead may lie between 20 and
+55 ps. The upper end keeps the skew within 80 ps, since the registers' latest
+arrival is 23 ps after their mean at SS on the routes of run r08. The lower
+end is below the 24.5 ps at which r08 still met hold at every SRAM input at
+FF. In r08 the leads were 24.5 to 47.9 ps, 37.2 ps on average. A register that still arrives more than
 half a step ahead of the SRAMs' aim gets a delay buffer of its own. Insertion
 delay must stay at or under 350 ps and skew, this offset included, within
 80 ps over every sink at every corner.

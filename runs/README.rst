@@ -84,3 +84,12 @@ figure the run did not reach.
      - 0
      - -
      - 49,916 / 7,470
+   * - `r08 <r08_closure.rst>`_
+     - 5beb1f2
+     - GDS, full sign-off, views (release 1.0)
+     - +7.9
+     - 0
+     - -3.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 50,286 / 7,529

@@ -231,132 +231,233 @@ proc pin_places {net} {
   }
   return [lsort $places]
 }
-set routed {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set routed [$net getName] [pin_places $net]
+
+# endpoints whose slack on the given side is under a margin in ps (the
+# option takes ps, the path ends give seconds)
+proc short_of {side scene margin} {
+  set pins {}
+  foreach end [sta::find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    if {[$end slack] < [sta::time_ui_sta $margin]} {
+      dict set pins [sta::get_full_name [$end pin]] [$end slack]
+    }
   }
-}
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  return $pins
 }
 
-global_route -start_incremental
+# what a round leaves for the next: slew and capacitance pins, hold
+# endpoints at SS and FF, and a setup miss at SS
+proc left_over {} {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [dict size [violators min slow]] + [dict size [violators min fast]] + $setup}]
+}
 
-# Slew and capacitance by Liberty's limits (320 ps on the kit's cells). The
-# resizer places its buffers by the Steiner estimate, which put the far loads
-# of a BUFx6f with 33 loads under 320 ps where the extraction reads 346 ps
-# (run r06); a margin of 10% left 35 pins over the limit, one of 20% none.
-repair_design -slew_margin 20
-figures "design repair"
-
-# setup at SS, SLVT allowed
-repair_timing -setup
-figures "setup repair"
-
-# hold at both corners, with the HB delay cells and without SLVT, setup kept
-set_dont_use {*_ASAP7_75t_SL}
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
-figures "hold repair"
-
-# Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of
-# its own in front, where setup at SS has room for it: HB1xp67 adds about
-# 35 ps at SS for 15 ps at FF.
-set mended 0
-set left {}
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [dict merge [violators min slow] [violators min fast]]
-  if {[dict size $ends] == 0} {
-    break
+# A round repairs on the latest extraction, routes what changed, and is
+# extracted again. A second round takes what the first one's new wires
+# left. On run r08's routes, one round left 110 slew pins, all on five nets
+# that the design repair had made, and 4 hold endpoints at FF.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
+set hold_margin 5
+for {set round 1} {$round <= $rounds} {incr round} {
+  puts "eco round $round"
+  set routed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set routed [$net getName] [pin_places $net]
+    }
   }
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+
+  # Slew and capacitance by Liberty's limits (320 ps on the kit's cells). The
+  # resizer sizes and places its buffers on the Steiner estimate of the nets
+  # it makes. On run r06's routes a margin of 10% left 35 pins over the limit
+  # and one of 20% none; on run r08's the nets it made came out on M2 and M3
+  # at 2.5 times the estimated resistance (net15341: 9.8 kOhm, 36 fF, 39
+  # loads over 53 um), and their far loads saw 490 ps. Its nets are now
+  # estimated with M2's resistance and capacitance, the highest of the
+  # signal layers, and the estimate is set back afterwards.
+  set_wire_rc -signal -layer M2
+  repair_design -slew_margin 20
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M7
+  figures "design repair"
+
+  # What the design repair leaves over the limit on extracted wires: on run
+  # r08's routes, with M2's estimate, the far loads of four BUFx16f repeaters
+  # with 17 to 28 loads and 35 to 51 fF of wire, which the resizer took for
+  # repaired. The loads over the limit on each such net get a buffer of their
+  # own at their centre.
+  report_check_types -max_slew -violators > $reports/slew_$round.rpt
+  set over {}
+  set file [open $reports/slew_$round.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || [$pin is_top_level_port]} {
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[dict exists $clock_nets $net]} {
+        error "clock net $net over the slew limit at $name"
+      }
+      if {[get_property $pin direction] eq "input" && [lsearch -exact [dict get [dict merge [dict create $net {}] $over] $net] $name] < 0} {
+        dict lappend over $net $name
+      }
+    }
+  }
+  close $file
+  set split 0
+  dict for {net names} $over {
+    set xs 0.0
+    set ys 0.0
+    foreach name $names {
+      set inst [sta::sta_to_db_inst [[sta::find_pin $name] instance]]
+      lassign [$inst getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [llength $names]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [lmap name $names {sta::find_pin $name}] \
+      -location [list [expr {$xs / $count / $dbu}] [expr {$ys / $count / $dbu}]] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    incr split
+  }
+  puts "nets whose loads over the slew limit got a buffer of their own: $split"
+  figures "slew split"
+
+  # setup at SS, SLVT allowed in the first round
+  if {$round == 1 || [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+    repair_timing -setup
+    figures "setup repair"
+  }
+
+  # hold at both corners, with the HB delay cells and without SLVT, setup kept
+  set_dont_use {*_ASAP7_75t_SL}
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $hold_margin
+  figures "hold repair"
+
+  # Hold repair can leave endpoints short of its margin (RSZ-0064). Each gets
+  # a delay cell of its own in front, where setup at SS has room for it:
+  # HB1xp67 adds about 35 ps at SS for 15 ps at FF. On run r08 four scan
+  # inputs were left at +0.9 ps at FF, under the margin but not negative,
+  # and the new wires took 4 ps from them; so every endpoint under the
+  # margin is mended, not only the failing ones.
+  set mended 0
   set left {}
-  foreach name [dict keys $ends] {
-    set pin [sta::find_pin $name]
-    if {[get_property $pin slack_max] < 50} {
-      lappend left $name
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [dict merge [short_of min slow $hold_margin] [short_of min fast $hold_margin]]
+    set ends [dict filter $ends script {name slack} {expr {[lsearch -exact $left $name] < 0}}]
+    if {[dict size $ends] == 0} {
+      break
+    }
+    foreach name [dict keys $ends] {
+      set pin [sta::find_pin $name]
+      if {[get_property $pin slack_max] < 50} {
+        lappend left $name
+        continue
+      }
+      incr mended
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+    }
+  }
+  puts "hold endpoints under the margin mended by a delay cell: $mended, left without room: [llength $left] $left"
+  figures "hold mended"
+
+  # New and resized cells are legalized around the others, which stay put.
+  set locked {}
+  set moving 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    incr mended
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr moving
+    }
   }
-}
-puts "hold endpoints mended by a delay cell: $mended, left without room: [llength $left] $left"
-figures "hold mended"
+  puts "new and resized cells to legalize: $moving"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
 
-# New and resized cells are legalized around the others, which stay put.
-set locked {}
-set moving 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
+  # Every net whose pins changed or moved loses its wire and is routed again.
+  # A clock net among them would have been repaired, which is an error.
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net])} {
+      continue
+    }
+    if {[dict exists $clock_nets $name]} {
+      error "clock net $name changed in the repair"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    incr moving
-  }
-}
-puts "new and resized cells to legalize: $moving"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+  puts "nets routed again: $rerouted"
 
-# Every net whose pins changed or moved loses its wire and is routed again.
-# A clock net among them would have been repaired, which is an error.
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net])} {
-    continue
-  }
-  if {[dict exists $clock_nets $name]} {
-    error "clock net $name changed in the repair"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "nets routed again: $rerouted"
+  global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt
+  figures "global route"
 
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-figures "global route"
+  # A pin left without an access point by its new neighbours stops the router
+  # (DRT-1231), also on a net that was not touched. That net's wire is
+  # destroyed as well and the router run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/route_drc.rpt \
+        -droute_end_iter $end_iter \
+        -output_maze $reports/maze.log \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[dict exists $clock_nets [$net getName]]} {
+      error "clock net [$net getName] has no access point at $inst_name/$pin_name"
+    }
+    puts "route again without the wire of [$net getName], at $inst_name/$pin_name"
+    odb::dbWire_destroy [$net getWire]
+  }
+  set markers [detailed_route_num_drvs]
+  figures "detailed route" $markers
 
-# A pin left without an access point by its new neighbours stops the router
-# (DRT-1231), also on a net that was not touched. That net's wire is
-# destroyed as well and the router run again.
-set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/route_drc.rpt \
-      -droute_end_iter $end_iter \
-      -output_maze $reports/maze.log \
-      -drc_report_iter_step 10 \
-      -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
+  # timing on the new routes' parasitics
+  write_db $::env(OUT_ODB)
+  extract $::env(OUT_ODB) $reports/eco.spef
+  read_parasitics $reports/eco.spef
+  figures "extracted" $markers
+  set left [left_over]
+  puts "eco round $round leaves $left slew, capacitance, hold and setup items, $markers markers"
+  if {$markers > 0 || $left == 0} {
     break
   }
-  if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  if {[dict exists $clock_nets [$net getName]]} {
-    error "clock net [$net getName] has no access point at $inst_name/$pin_name"
-  }
-  puts "route again without the wire of [$net getName], at $inst_name/$pin_name"
-  odb::dbWire_destroy [$net getWire]
 }
+
 set moved {}
 dict for {name held} $clock_nets {
   lassign $held net touch shape
@@ -370,14 +471,7 @@ dict for {name held} $clock_nets {
 }
 puts "clock nets whose wires changed: [llength $moved] [lrange $moved 0 9]"
 check_antennas -report_file $reports/antenna.rpt
-set markers [detailed_route_num_drvs]
-figures "detailed route" $markers
-
 write_db $::env(OUT_ODB)
-
-# timing on the new routes' parasitics
-extract $::env(OUT_ODB) $reports/eco.spef
-read_parasitics $reports/eco.spef
 figures eco $markers
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -scenes {slow fast} -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.rpt

@@ -22,8 +22,14 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # Loads before placement.  The standard cells' share is spread evenly
 # over the rows on load cells 2.16 um apart, which exist in this session
 # only.
-set bank_mw 2.5
-set staging_mw 1.2
+# Each macro draws the specification's figure (bank 2.5 mW, staging macro
+# 1.2 mW) on top of its Liberty power, as at sign-off. Run r08's sign-off
+# gave the sums: 5.35 mW a bank and 6.74 mW a staging macro. With the
+# specification's figures alone this estimate read 1.39% (VDD) and 2.00%
+# (VSS) on r08's grid, where sign-off read 3.68% and 4.63%; with the sums
+# it reads 3.88% and 4.96% at the same staging macros.
+set bank_mw 5.35
+set staging_mw 6.74
 set sensor_mw 0.6
 set cells_mw $::env(CELLS_MW)
 

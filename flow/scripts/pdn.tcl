@@ -92,22 +92,36 @@ proc stripe_runs {layer low high phase wide_spans} {
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps of 216 nm, which halve the 120 nm straps' resistance: on run
+# r08's placement the cells at the north edge, 8 um from the last VSS strap
+# of M8, were the worst on VSS once the staging columns were mended
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 set bank_rows [list [list $core_y0 [expr {$core_y0 + 42.0}]] [list [expr {$core_y1 - 42.0}] $core_y1]]
 stripe_runs M8 $core_y0 $core_y1 [expr {$sensor_y - $pitch / 4}] $bank_rows
 stripe_runs M9 $core_x0 $core_x1 $sensor_x [list [list $staging_x0 $staging_x1]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stack from M5 to M8 leaves a pad on M6 as tall as the M8 strap
-# unless its rows are limited, and horizontal M6 may be at most 640 nm wide.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+# unless its rows are limited, and horizontal M6 may be at most 640 nm wide
+# and no even multiple of 32 nm. Eight rows of cuts give a 578 nm pad. Four
+# rows (run r08, 266 nm) left the staging columns 1.1% more drop on VDD
+# than full stacks.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM supply pins on M4, strapped up through M5
-define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {2 2 2 2} -voltage_domains CORE
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+# SRAM supply pins on M4, strapped up through M5. A staging macro draws
+# 6.7 mW on 8.4 x 28 um at sign-off (the specification's 1.2 mW and its
+# Liberty power), more than a bank on a seventh of the area, so its straps
+# stand twice as dense; wider straps give their M4 vias widths that the
+# kit's deck forbids (M4.W.3, V4.W.1).
+define_pdn_grid -name banks -macro -cells fakeram_256x64 -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
+define_pdn_grid -name staging -macro -cells fakeregfile_64x64 -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 # sensor ground pins on M7 meet the VSS straps of M8
 define_pdn_grid -name sensor -macro -cells thermal_droop_sensor -halo {4 4 4 4} -voltage_domains CORE
@@ -273,11 +287,12 @@ foreach mpin [[[$sensor getMaster] findMTerm VDD_SENSOR] getMPins] {
 }
 
 # Bump sites: 16 um pads on a 50 um lattice for each net, VSS 25 um north
-# of VDD in the same columns. With VSS offset east as well (run r06), its
-# east-most column stood 55 um from the staging columns and dropped 6.5%.
-# Each pad becomes a block pin made of the M9 strap pieces of its net
-# under its footprint: two straps under a VDD pad, the column's centre
-# strap under a VSS pad.
+# of VDD and half the M9 pitch (5 um) east of it. With VSS offset 25 um
+# east as well (run r06), its east-most column stood 55 um from the staging
+# columns and dropped 6.5%. In VDD's columns (run r08) a VSS pad covered
+# one VSS strap only, and VSS dropped 4.6% there. Each pad becomes a block
+# pin made of the M9 strap pieces of its net under its footprint: two
+# straps under every pad.
 set lattice 50.0
 set die [$block getDieArea]
 proc sites {center low high} {
@@ -293,7 +308,7 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 foreach {name x_center y_center use} [list \
     VDD [expr {$sensor_x - $sites_apart}] $sensor_y POWER \
-    VSS [expr {$sensor_x - $sites_apart}] [expr {$sensor_y + $sites_apart}] GROUND] {
+    VSS [expr {$sensor_x - $sites_apart + $pitch / 2}] [expr {$sensor_y + $sites_apart}] GROUND] {
   foreach x [sites $x_center 0 $die_x1] {
     foreach y [sites $y_center 0 $die_y1] {
       set net_name $name

@@ -85,13 +85,13 @@ Supplies and bumps
 The block has three supply nets, VDD and VSS for the logic and the memories,
 and ``VDD_SENSOR`` for the thermal and droop sensor alone. Each is fed from
 bumps on 16 um pads. A bump pin in the abstract is made of the M9
-straps of its net under the pad's footprint: two straps 10 um apart under a
-VDD pad, the centre strap under a VSS pad. A pad's footprint also covers
-straps of the other net, so a bump must reach the block's M9 only on the pin
-shapes.
+straps of its net under the pad's footprint: two straps 10 um apart under
+every pad. A pad's footprint also covers a strap of the other net between
+them, so a bump must reach the block's M9 only on the pin shapes.
 
-The sites lie on a 50 um lattice for each net, in the same columns, with VSS
-25 um north of VDD. The lattice is aligned to the sensor. The pad centres are
+The sites lie on a 50 um lattice for each net, with VSS 25 um north of VDD
+and 5 um (half the M9 pitch) east of it. The lattice is aligned to the
+sensor. The pad centres are
 in um from the die's origin. The pins of the VSS rows nearest the north and
 south edges cover only the part of the pad over the mesh, which ends at the
 core's edge.
@@ -112,7 +112,7 @@ core's edge.
      - 83.48
      - 2
    * - VSS
-     - 19.883, 69.883, 119.883, 169.883, 219.883
+     - 24.883, 74.883, 124.883, 174.883, 224.883
      - 8.48, 58.48, 108.48, 158.48
      - 20
 

@@ -327,23 +327,26 @@ Power grid
 ----------
 
 The cluster feeds the block through 16 um bump pads on M9, on a 50 um lattice
-for each of VDD and VSS, the two offset by 25 um. VSS sits 25 um north of VDD in
-the same columns, so that both nets have a column within about 30 um of the
-east and west edges and a row within about 30 um of the north and south edges.
+for each of VDD and VSS, the two offset by 25 um. VSS sits 25 um north of VDD,
+and half the M9 pitch (5 um) east of it, so that both nets have a column within
+about 30 um of the east and west edges and a row within about 30 um of the north
+and south edges, and so that every pad lies over two M9 straps of its own net.
 The lattice is aligned to the sensor, which stands on a VDD row midway between
-two VDD columns. Each pad feeds the M9 straps of its net under its footprint
-(two under a VDD pad, one under a VSS pad), and those strap points are the
-sources for IR analysis.
-Standard-cell rails on M1 and M2 rise through the fewest lower straps that the
-limit needs to a mesh on M8 (horizontal) and M9 (vertical), widened over the
-bank rows and staging columns. No signal uses M8 or M9. The banks' M4 supply
-pins are strapped up through a macro grid. The via stacks from M5 to M8 have at
-most four rows of cuts, because their M6 pad may be no taller than the 640 nm
-that the kit allows horizontal M6.
+two VDD columns. Each pad feeds the M9 straps of its net under its footprint,
+and those strap points are the sources for IR analysis. (In run r08 the VSS
+pads stood in the VDD columns over one VSS strap each, and VSS dropped 4.63%.)
+Standard-cell rails on M1 and M2 rise through M5 straps of 216 nm to a mesh on
+M8 (horizontal) and M9 (vertical), widened over the bank rows and staging
+columns. No signal uses M8 or M9. The macros' M4 supply pins are strapped up
+through macro grids on M5, twice as dense over the staging macros as over the
+banks. The via stacks from M5 to M8 have at most eight rows of cuts, a 578 nm
+M6 pad, because horizontal M6 may be no taller than 640 nm and no even multiple
+of 32 nm.
 
-The macros alone draw 16 x 2.5 + 8 x 1.2 + 0.6 = 50.2 mW, about 1.2 W/mm\
-:sup:`2` over the core, so static IR is run on the floorplan's grid before
-placement.
+At sign-off each macro draws its Liberty power at the workload's activity on
+top of the figure below: 5.35 mW a bank and 6.74 mW a staging macro in run
+r08, 139 of the block's 167 mW, about 3.5 W/mm\ :sup:`2` over the core. Static
+IR is run on the floorplan's grid before placement with those sums.
 
 The two VDD lattice sites nearest the sensor are given to ``VDD_SENSOR``. The
 sensor draws 0.6 mW, or 0.86 mA at 0.7 V, and its 2% limit is 14 mV, so its own

@@ -245,10 +245,16 @@ proc short_of {side scene margin} {
   return $pins
 }
 
+# Setup at SS is repaired to a margin. Sign-off read setup 2.2 ps below the
+# ECO's last figure in run r08 (+7.9 against +10.1 ps), and r09's routes
+# came out at +1.2 ps, which the repair, aiming at zero, left alone.
+set setup_margin 10
+set setup_floor 3
+
 # what a round leaves for the next: slew and capacitance pins, hold
-# endpoints at SS and FF, and a setup miss at SS
+# endpoints at SS and FF, and setup at SS under the floor
 proc left_over {} {
-  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
+  set setup [expr {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $::setup_floor}]
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [dict size [violators min slow]] + [dict size [violators min fast]] + $setup}]
 }
@@ -333,9 +339,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "nets whose loads over the slew limit got a buffer of their own: $split"
   figures "slew split"
 
-  # setup at SS, SLVT allowed in the first round
-  if {$round == 1 || [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-    repair_timing -setup
+  # setup at SS to its margin, SLVT allowed
+  if {$round == 1 || [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
     figures "setup repair"
   }
 

@@ -9,8 +9,8 @@ time those copies, and the views that ``make views`` writes for it. The ports
 and their behaviour are specified in *Pukeko-TXB interface*, and the design
 itself in *Pukeko-TXB implementation plan*.
 
-Figures marked (run r08) come from the routed layout of run r08, release
-1.0, and are replaced by those of each new layout.
+Figures marked (run r09) come from the routed layout of run r09, release
+1.1, and are replaced by those of each new layout.
 
 Outline and orientation
 -----------------------
@@ -41,7 +41,7 @@ edges and of y on the west and east edges.
      - Ports
      - Edge
      - Layers
-     - Position (run r08)
+     - Position (run r09)
    * - request
      - ``req_valid``, ``req_ready``, ``req_addr``, ``req_mask``, ``req_tag``
      - west
@@ -100,8 +100,8 @@ core's edge.
    :header-rows: 1
 
    * - Net
-     - x (run r08)
-     - y (run r08)
+     - x (run r09)
+     - y (run r09)
      - Sites
    * - VDD
      - 19.883, 69.883, 119.883, 169.883, 219.883
@@ -127,10 +127,10 @@ The block takes part of the static IR drop budget, measured from its bump
 pins to its cells at the workload's power: 3% on VDD and on VSS, and 2% on
 ``VDD_SENSOR``. Drops along a hierarchy add, so the top must hold its drop,
 from the supply to these bumps, within what the chip allows beyond the
-block's share. At TT (0.7 V) and the workload's 167.1 mW (run r08), the block
-dropped 3.68% (25.8 mV) on VDD and 4.63% (32.4 mV) on VSS at the east staging
-column, which miss its share and are open, and 0.33% (2.32 mV) on
-``VDD_SENSOR`` (run r08).
+block's share. At TT (0.7 V) and the workload's 167.3 mW (run r09), the block
+dropped 2.41% (16.9 mV) on VDD and 2.33% (16.3 mV) on VSS, both worst at a
+staging macro and within its 3% share, and 0.33% (2.32 mV) on
+``VDD_SENSOR`` (run r09).
 
 Clock
 -----
@@ -142,26 +142,26 @@ clock edge to the pin, and the block's tree adds its insertion delay.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r08)
+   * - Figure (run r09)
      - SS
      - TT
      - FF
    * - Mean arrival at the registers, sign-off
-     - 278.7 ps
-     - 222.5 ps
-     - 193.9 ps
+     - 279.5 ps
+     - 222.9 ps
+     - 194.3 ps
    * - Latest arrival over all sinks, macros included
-     - 323.2 ps
-     - 255.6 ps
-     - 226.3 ps
+     - 321.6 ps
+     - 261.2 ps
+     - 233.3 ps
    * - Skew over all sinks
-     - 70.9 ps
-     - 53.4 ps
-     - 50.0 ps
+     - 68.4 ps
+     - 58.1 ps
+     - 55.8 ps
    * - Clock tree path in the Liberty view, min to max (rise)
-     - 222.4 to 297.7 ps
-     - 179.6 to 237.1 ps
-     - 157.5 to 210.9 ps
+     - 222.9 to 296.2 ps
+     - 180.3 to 242.4 ps
+     - 158.3 to 217.5 ps
 
 The first three rows are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin
 and with the 5% on-chip variation derates of sign-off. The mean arrival is
@@ -173,8 +173,8 @@ the derates, which the top applies itself.
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The top must clock the neighbours' registers that exchange
 data with the block at the block's pin arrival plus that mean, at each
-corner. Sign-off found the registers on port paths within 18.3 ps (SS),
-17.6 ps (TT) and 17.5 ps (FF) of the mean (run r08), against a limit of
+corner. Sign-off found the registers on port paths within 15.7 ps (SS),
+16.4 ps (TT) and 17.3 ps (FF) of the mean (run r09), against a limit of
 50 ps.
 
 Port budgets and neighbours
@@ -231,24 +231,24 @@ Scan
 
 With ``scan_en`` high the block's flip-flops shift in sixteen chains, from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 9 holds 511 cells and the others 512
-(run r08), 8,191 in all, and the reset synchronizer is on none of them. The
+(run r09), 8,191 in all, and the reset synchronizer is on none of them. The
 chains invert between cells. The chain list among the views gives each
 chain's cells in order from ``scan_in`` with the position's parity, which is
 1 where the cell's output carries the shifted bit inverted. So ``scan_out``
 shows each bit as shifted in after a chain of 512 cells and inverted after
-chain 9 (run r08).
+chain 9 (run r09).
 
 Shift runs at 100 MHz (``shift`` mode, 10 ns), with a 2.0 ns budget on all
 ports, and capture at speed is timed as ``func``. ``alarm`` stays low while
 ``scan_en`` is high. The shift simulation of the final layout passed on all
-sixteen chains (run r08).
+sixteen chains (run r09).
 
 Power
 -----
 
 Sign-off's power check ran the bench's workload (``+test=workload``) on the
 final netlist with extracted parasitics, in ``func`` at TT, and gave the
-figures below (run r08). They leave out glitches, since the activity comes
+figures below (run r09). They leave out glitches, since the activity comes
 from a simulation without cell delays, and the memories and the sensor count
 only with what their Liberty views and sign-off's configuration state
 (2.5 mW a bank, 1.2 mW a staging macro, 0.6 mW the sensor).
@@ -256,21 +256,21 @@ only with what their Liberty views and sign-off's configuration state
 .. list-table::
    :header-rows: 1
 
-   * - Part (run r08)
+   * - Part (run r09)
      - Power
    * - macros
-     - 140.0 mW
+     - 140.1 mW
    * - clock network
      - 7.8 mW
    * - registers
-     - 7.7 mW
+     - 7.8 mW
    * - logic
-     - 11.5 mW
+     - 11.6 mW
    * - total
-     - 167.1 mW, of which 3.2 mW leakage
+     - 167.3 mW, of which 3.2 mW leakage
 
 The 0.6 mW of the sensor is drawn from ``VDD_SENSOR``, and the rest from VDD.
-The 96 copies draw about 16.0 W at TT on this workload (run r08).
+The 96 copies draw about 16.1 W at TT on this workload (run r09).
 
 Sensor
 ------
@@ -279,8 +279,8 @@ The thermal and droop sensor (``thermal_droop_sensor``, instance
 ``u_sensor``) is a black box. Its views in the project, a LEF, a Liberty view
 at each corner and a Verilog stub, are written from the sensor's figures and
 copied among the block's views. It stands in R0 with its lower-left corner
-at (137.883, 76.480) um (run r08), its centre 15.0 um from the centroid of
-the crossbar's cells (run r08). Its signal pins are on M6 on its west and
+at (137.883, 76.480) um (run r09), its centre 14.9 um from the centroid of
+the crossbar's cells (run r09). Its signal pins are on M6 on its west and
 east edges, and its ``VDD_SENSOR`` and VSS pins are straps on M7.
 
 The views against the power-management team's figures:
@@ -332,26 +332,28 @@ the kit's typical-only SRAM views, by 10% instead of 5%.
 Sign-off status
 ---------------
 
-The block is not signed off. Release 1.0 is the layout of run r08, whose
-sign-off failed on three checks and passed the other 24, routing, DRC and LVS
-among them, with setup met in both modes at all corners (+7.9 ps at SS in
-``func``). ``antenna`` does not apply, since the kit has no antenna rules.
-Every own check passed.
+Release 1.1 is the layout of run r09, signed off with SIGNOFF PASS. All 27
+checks that apply passed, routing, DRC and LVS among them, with setup met in
+both modes at all corners (+16.5 ps at SS in ``func``). ``antenna`` does not
+apply, since the kit has no antenna rules. Every own check passed.
+
+Release 1.0, the layout of run r08, was not signed off. It missed the limits
+of static drop, hold at FF and slew, which run r09 meets as below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Open item
-     - Figure (run r08)
-   * - static drop at the east staging column
-     - VDD 3.68%, VSS 4.63%, against 3%
+   * - Check
+     - Figure (run r09)
+   * - static drop
+     - VDD 2.41%, VSS 2.33%, against 3%
    * - hold at FF
-     - -3.1 ps at 4 of 18,811 endpoints, scan inputs of crossbar registers
+     - +2.6 ps at the worst endpoint
    * - slew
-     - 110 pins over 320 ps at SS, worst 489.5 ps
+     - no pin over 320 ps at SS, worst 306.9 ps
 
-Views made from this layout carry these open items with them. The run is
-recorded in *r08: closure run from a clean clone, release 1.0*.
+The run is recorded in *r09: grid for the drop and ECO rounds, from a clean
+clone*.
 
 Views
 -----

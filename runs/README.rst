@@ -93,3 +93,12 @@ figure the run did not reach.
      - 0
      - 0 router, 0 deck
      - 50,286 / 7,529
+   * - `r09 <r09_closure.rst>`_
+     - afec3b0
+     - GDS, SIGNOFF PASS, views (release 1.1)
+     - +16.5
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 50,324 / 7,535

@@ -13,40 +13,38 @@ scripts.
 
 <img src="doc/figures/txb_routed.png" alt="Routed txb" width="480">
 
-*Release 1.0, run r08 (commit 5beb1f2): signal and clock wires on M2 to M7, each
+*Release 1.1, run r09 (commit afec3b0): signal and clock wires on M2 to M7, each
 layer in a colour of its own; bank rows north and south, staging columns east
 (grey), the sensor and its keep-out (red) in the crossbar band.*
 
-**The design is not signed off.** Release 1.0 is the layout of run r08, a
-clean-clone `make signoff` of commit 5beb1f2: 24 of sign-off's checks pass,
-routing, DRC and LVS among them, and every own check passes. Sign-off fails
-on three, each listed in `signoff/pending` with its figure and cause: static
-drop at the east staging column (VDD 3.68%, VSS 4.63%, against 3%), hold at FF
-(-3.1 ps at 4 endpoints) and slew (110 pins over 320 ps).
+**The design is signed off.** Release 1.1 is the layout of run r09, a
+clean-clone `make signoff` of commit afec3b0, for which `signoff run` gave
+SIGNOFF PASS (27 checks passed, 7 not applicable) and every own check
+passed. `signoff/pending` is empty.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | +7.9 ps in `func` (sign-off, extracted parasitics); met in `shift` and at TT and FF | r08, 5beb1f2 |
-| Placed timing before routing | within 50 ps of the period | met (-26.4 ps, ideal clock) | r08, 5beb1f2 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.1 ps at SS, +1.8 ps at TT; **miss** at FF: -3.1 ps at 4 of 18,811 endpoints, in both modes | r08, 5beb1f2 |
-| Sustained throughput | >= 0.85 quads per cycle | 0.908 | r08 (bench `+test=workload`), 5beb1f2 |
-| Latency without conflicts | <= 12 cycles | 9 | r08 (bench `+test=peak`), 5beb1f2 |
+| Clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | +16.5 ps in `func` (sign-off, extracted parasitics); met in `shift` and at TT and FF | r09, afec3b0 |
+| Placed timing before routing | within 50 ps of the period | met (-26.4 ps, ideal clock) | r09, afec3b0 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +6.3 ps at SS, +8.1 ps at TT, +2.6 ps at FF, in both modes | r09, afec3b0 |
+| Sustained throughput | >= 0.85 quads per cycle | 0.908 | r09 (bench `+test=workload`), afec3b0 |
+| Latency without conflicts | <= 12 cycles | 9 | r09 (bench `+test=peak`), afec3b0 |
 | Solver grant and pending update | one cycle | one cycle, by construction | bench `+test=conflicts` |
-| Cells as placed | about 48,000 | 50,286 in the final layout, with 3,413 hold cells before the ECO | r08, 5beb1f2 |
-| Outline, starting utilization | 1.5:1, 48%, die at most 42,000 um2 | die 250.29 x 166.86 um (1.5000:1), 41,763 um2; 48.2% at floorplan, 52.7% final | r08, 5beb1f2 |
-| Clock insertion delay, skew over every sink | <= 350 ps, <= 80 ps | SS 323.2 / 70.9 ps, TT 255.6 / 53.4, FF 226.3 / 50.0 on the extracted parasitics | r08, 5beb1f2 |
-| SLVT share | <= 35% of cells | 3.4% (1,697 of 50,286) | r08, 5beb1f2 |
-| Sensor to crossbar centroid | <= 20 um | 15.0 um | r08, 5beb1f2 |
-| Static IR drop, VDD and VSS | <= 3% | **miss**: VDD 3.68% (25.8 mV), VSS 4.63% (32.4 mV), both at the east staging column | r08, 5beb1f2 |
-| Static IR drop, VDD_SENSOR | <= 2% | 0.33% (2.3 mV) | r08, 5beb1f2 |
-| Slew | <= 320 ps | **miss**: 110 pins over at SS (worst 489.5 ps) | r08, 5beb1f2 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals and clock on M2 to M7, the clock above its leaves on M6 and M7, supply straps to M9 | r08, 5beb1f2 |
-| Layout rules | no marker | 0 router markers; the kit's deck finds no marker outside the classes that stock blocks break (89 of 442 windows); LVS passes | r08, 5beb1f2 |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 511 or 512 cells; the shift simulation of the final layout passes on every chain, with `alarm` low throughout | r08, 5beb1f2 |
-| Port budgets, both modes | per interface | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass in both modes | r08, 5beb1f2 |
-| Power | estimate | 167.1 mW at TT on the workload (140.0 mW macros, 7.8 mW clock) | r08, 5beb1f2 |
+| Cells as placed | about 48,000 | 50,324 in the final layout, with 3,413 hold cells before the ECO | r09, afec3b0 |
+| Outline, starting utilization | 1.5:1, 48%, die at most 42,000 um2 | die 250.29 x 166.86 um (1.5000:1), 41,763 um2; 48.2% at floorplan, 52.7% final | r09, afec3b0 |
+| Clock insertion delay, skew over every sink | <= 350 ps, <= 80 ps | SS 321.6 / 68.4 ps, TT 261.2 / 58.1, FF 233.3 / 55.8 on the extracted parasitics | r09, afec3b0 |
+| SLVT share | <= 35% of cells | 3.4% (1,701 of 50,324) | r09, afec3b0 |
+| Sensor to crossbar centroid | <= 20 um | 14.9 um | r09, afec3b0 |
+| Static IR drop, VDD and VSS | <= 3% | VDD 2.41% (16.9 mV), VSS 2.33% (16.3 mV), both at the east staging column | r09, afec3b0 |
+| Static IR drop, VDD_SENSOR | <= 2% | 0.33% (2.3 mV) | r09, afec3b0 |
+| Slew | <= 320 ps | 0 pins over (worst 306.9 ps at SS) | r09, afec3b0 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals and clock on M2 to M7, the clock above its leaves on M6 and M7, supply straps to M9 | r09, afec3b0 |
+| Layout rules | no marker | 0 router markers; the kit's deck finds no marker outside the classes that stock blocks break (89 of 442 windows); LVS passes | r09, afec3b0 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 511 or 512 cells; the shift simulation of the final layout passes on every chain, with `alarm` low throughout | r09, afec3b0 |
+| Port budgets, both modes | per interface | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass in both modes | r09, afec3b0 |
+| Power | estimate | 167.3 mW at TT on the workload (140.1 mW macros, 7.8 mW clock) | r09, afec3b0 |
 
 Power and drop rest on the workload's activity without cell delays (no
 glitches) and on the macros' stated power, and are estimates. Timing through
@@ -60,38 +58,34 @@ Closed:
 - RTL of every unit at full size, with the reference model, the Murphi models
   (`make model`) and the self-checking testbench. The RTL is frozen at commit
   e087609. Sign-off's `bench`, `coverage`, `mutants`, `rtl`, `equiv`,
-  `gatesim`, `structure` and `crossings` pass on the final netlist of r08.
+  `gatesim`, `structure` and `crossings` pass on the final netlist of r09.
 - The flow from synthesis to GDS, driven by make: floorplan, power grid, scan,
   placement, the clock tree with its measured balancing, repair at SS and FF,
   global route with repair on its own parasitics, detailed route to zero
-  markers, the ECO on the extracted routes, filler, GDS, and the hand-off
-  views.
-- In the sign-off run of r08: `size`, `structure`, `design`, `placement`,
-  `grid`, `lvs`, `parasitics`, `corners`, `power`, `macros`, `drc`,
-  `routing`, `exceptions`, `clocks`, `constrained`, `sdc` and `goals`, and
-  setup in every mode and corner.
-- Own checks on the final layout: four-state simulation, scan shift through
-  all sixteen chains with `alarm` low, clock insertion and skew at SS, TT and
-  FF over every sink, SLVT share, sensor place, outline, drop on
+  markers, the ECO in rounds on the extracted routes, filler, GDS, and the
+  hand-off views.
+- Sign-off of run r09: SIGNOFF PASS, with `ir`, `slack` and `electrical`,
+  open in r08, passing. `lock`, `frozen`, `antenna`, `rebuilt`, `levels`,
+  `faults` and `record` were not applicable in the clone (the lock check
+  passes in the working checkout, which has the locked limits beside it).
+- Own checks on the final layout of r09: four-state simulation, scan shift
+  through all sixteen chains with `alarm` low, clock insertion and skew at
+  SS, TT and FF over every sink, SLVT share, sensor place, outline, drop on
   `VDD_SENSOR`.
 
-Open (each listed in `signoff/pending` with its figure and cause):
+Open:
 
-- Static drop at the east staging column: VDD 3.68%, VSS 4.63%. VDD was
-  2.52% in r06; the probable cause, not yet confirmed, is the M5-to-M8 via
-  stacks, cut to four rows of cuts to meet the kit's M6 width rule.
-- Hold at FF: -3.1 ps at 4 endpoints, scan inputs of crossbar registers. The
-  ECO met hold on its own extraction before its route, and the new wires took
-  it back.
-- Slew: 110 pins over 320 ps, the far loads of repeaters that the ECO's design
-  repair put in on estimated wires.
-- The SRAM clock pins lead the registers' mean by 24.5 to 47.9 ps at SS on the
-  routes (37.2 on average); the plan's window is now 20 to 55 ps, set from the
-  hold and skew of r08.
-- `make ci` took 18 to 24 minutes in earlier sessions, about the 20 minutes it
-  aims at.
+- Hold at FF has 2.6 ps to spare, at a scan input of a crossbar register,
+  and setup at SS 16.5 ps. Both rest on the SRAMs' typical-only views.
+- The SRAM clock pins' lead on the registers' mean was measured in r08 (24.5
+  to 47.9 ps at SS, inside the plan's 20 to 55 ps window) and not again in
+  r09.
+- The kit's DRC deck ran on sign-off's default draw of 89 of the die's 442
+  windows.
+- `make ci` took 17 minutes at commit 208b987 and 18 to 24 minutes before,
+  about the 20 minutes it aims at.
 
-The figures above come from run r08, recorded in `runs/r08_closure.rst` and
+The figures above come from run r09, recorded in `runs/r09_closure.rst` and
 in `runs/signoff.csv`.
 
 ## Releases
@@ -99,6 +93,7 @@ in `runs/signoff.csv`.
 | Release | Commit | Run | Status |
 |---|---|---|---|
 | 1.0 | 5beb1f2 | r08 (`runs/r08_closure.rst`) | not signed off: static drop, hold at FF and slew open |
+| 1.1 | afec3b0 | r09 (`runs/r09_closure.rst`) | signed off: SIGNOFF PASS in the run and in `signoff run --release` |
 
 The hand-off views of a release are built by `make views` from its final
 database and the sign-off run's extraction, into `build/txb/views`: the GDS,
@@ -123,7 +118,7 @@ needs `rumur` (Debian package).
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching, the floorplan check and sign-off's early run |
-| `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks`; about three hours here |
+| `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks`; about three and a quarter hours here |
 | `make views` | the hand-off views of the final database, each read back |
 | `make own-checks` | four-state simulation, scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share, sensor place, outline, drop on `VDD_SENSOR` |
 | `make place`, `make cts check-clock`, `make groute check-clock-groute` | the flow to a stage, with the clock check on placement or global-route parasitics |

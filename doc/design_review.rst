@@ -131,8 +131,8 @@ runs are named by their plusargs (``+test=NAME``).
        12 um wide.
      - Sign-off ``slack`` in run r09: hold is met at FF in both modes, by
        2.6 ps at worst (a scan input of a crossbar register); 3,413 hold
-       cells before the ECO, above the 2,300 estimated. The SRAM leads of
-       24.5 to 47.9 ps were measured in run r08
+       cells before the ECO, above the 2,300 estimated; the SRAM clock pins
+       lead the register mean by 24.1 to 47.9 ps at SS
    * - DR-14
      - serious
      - Point-fed bumps over the bank rows and staging columns give about 4%

@@ -267,8 +267,12 @@ parasitics (``make own-checks``):
    TT insertion 261.2 ps (limit 350) skew 58.1 ps (limit 80) sinks 8226 off tree 0 unclocked 0 pass
    FF insertion 233.3 ps (limit 350) skew 55.8 ps (limit 80) sinks 8226 off tree 0 unclocked 0 pass
 
-The earliest sink at every corner is the clock pin of bank 0. The SRAM
-leads on the register mean were not measured again in this run.
+The earliest sink at every corner is the clock pin of bank 0. The same
+script's dump of every sink's arrival at SS (``SINK_DUMP``), read after the
+release run, puts the register mean at 301.1 ps and the latest register
+20.5 ps after it. The 32 SRAM clock pins lead the mean by 24.1 to 47.9 ps
+(37.0 ps on average), all inside the plan's 20 to 55 ps window (r08: 24.5
+to 47.9 ps, 37.2 on average).
 
 Own checks
 ----------
@@ -309,6 +313,5 @@ limits beside it and ``runs/signoff.csv`` as recorded by the run:
 
 This layout and its views are release 1.1.
 
-Not done: the SRAM clock pins' lead on the registers' mean was not
-measured again, and the kit's deck ran only on the default draw of
-windows for the final layout.
+Not done: the kit's deck ran only on the default draw of windows for the
+final layout.

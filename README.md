@@ -77,9 +77,9 @@ Open:
 
 - Hold at FF has 2.6 ps to spare, at a scan input of a crossbar register,
   and setup at SS 16.5 ps. Both rest on the SRAMs' typical-only views.
-- The SRAM clock pins' lead on the registers' mean was measured in r08 (24.5
-  to 47.9 ps at SS, inside the plan's 20 to 55 ps window) and not again in
-  r09.
+- The SRAM clock pins lead the registers' mean by 24.1 to 47.9 ps at SS in
+  r09, inside the plan's 20 to 55 ps window but with 4.1 ps to spare at the
+  low end.
 - The kit's DRC deck ran on sign-off's default draw of 89 of the die's 442
   windows.
 - `make ci` took 17 minutes at commit 208b987 and 18 to 24 minutes before,

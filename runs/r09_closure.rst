@@ -313,5 +313,9 @@ limits beside it and ``runs/signoff.csv`` as recorded by the run:
 
 This layout and its views are release 1.1.
 
-Not done: the kit's deck ran only on the default draw of windows for the
-final layout.
+After the release run, sign-off's ``drc`` alone ran on the final layout
+with ``--seed`` 2 and 3, two more draws of 89 windows each (draws may
+overlap). Both passed, with 73,737 and 71,325 markers in the classes that
+stock blocks break.
+
+Not done: the kit's deck has not run on every window of the final layout.

@@ -73,15 +73,17 @@ Closed:
   SS, TT and FF over every sink, SLVT share, sensor place, outline, drop on
   `VDD_SENSOR`.
 
-Open:
+Open (no sign-off item is open; these are margins and limits of coverage):
 
 - Hold at FF has 2.6 ps to spare, at a scan input of a crossbar register,
-  and setup at SS 16.5 ps. Both rest on the SRAMs' typical-only views.
+  and setup at SS 16.5 ps. Paths through the SRAMs rest on their
+  typical-only views.
 - The SRAM clock pins lead the registers' mean by 24.1 to 47.9 ps at SS in
   r09, inside the plan's 20 to 55 ps window but with 4.1 ps to spare at the
   low end.
 - The kit's DRC deck ran on sign-off's default draw of 89 of the die's 442
-  windows.
+  windows, and passed on two more draws (`--seed` 2 and 3); it has not run
+  on every window.
 - `make ci` took 17 minutes at commit 208b987 and 18 to 24 minutes before,
   about the 20 minutes it aims at.
 

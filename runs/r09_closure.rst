@@ -2,8 +2,12 @@ r09: grid for the drop and ECO rounds, from a clean clone
 =========================================================
 
 ``make signoff RECORD=--record`` ran from a clean clone of commit 208b987
-with an empty build folder, as the only heavy run on the machine. Commit
-afec3b0, which changes only the ECO script, was brought into the clone
+with an empty build folder. From global placement to global route it
+shared the machine with ``make ci`` in another clone and with the grid's
+``drc`` runs (see Sign-off), on 4 threads each; from the detailed route on
+it ran alone. Its stages run on a fixed thread count, and the figures up to
+repair equal r08's. Commit afec3b0, which changes only the ECO script, was
+brought into the clone
 after the detailed route, and the ECO and everything after it ran again
 from the same routed database (see ECO below). Every stage's inputs are
 those of commit afec3b0, from which make rebuilds the same databases. The

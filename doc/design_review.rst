@@ -104,7 +104,7 @@ runs are named by their plusargs (``+test=NAME``).
      - Two dedicated sensor bumps cannot both lie over the 22 um keep-out.
      - The two VDD lattice sites nearest the sensor are given to
        ``VDD_SENSOR``, with its own straps of under 16 ohm.
-     - Floorplan IR run on ``VDD_SENSOR``; sign-off ``ir`` in run r09
+     - Floorplan IR run on ``VDD_SENSOR``; sign-off ``ir`` in run r10
        (0.33% on ``VDD_SENSOR``, own check passes) and ``lvs`` (passes)
    * - DR-11
      - minor
@@ -120,7 +120,7 @@ runs are named by their plusargs (``+test=NAME``).
        common aim after the tree, the SRAMs 35 ps early; skew is measured over
        every sink.
      - Clock tree stage and own clock script: run r05 (hung on leaves) missed
-       at SS with 97.8 ps; run r09 gives 68.4 ps at SS, 58.1 at TT and 55.8
+       at SS with 97.8 ps; run r10 gives 68.4 ps at SS, 58.1 at TT and 55.8
        at FF over every sink on the extracted parasitics
    * - DR-13
      - serious
@@ -129,10 +129,12 @@ runs are named by their plusargs (``+test=NAME``).
      - SRAMs are clocked 20 to 55 ps early (first planned as 30 to 40, set
        again from run r08), HB delay cells are allowed, and the channels are
        12 um wide.
-     - Sign-off ``slack`` in run r09: hold is met at FF in both modes, by
+     - Sign-off ``slack`` in run r10: hold is met at FF in both modes, by
        2.6 ps at worst (a scan input of a crossbar register); 3,413 hold
        cells before the ECO, above the 2,300 estimated; the SRAM clock pins
-       lead the register mean by 24.1 to 47.9 ps at SS
+       lead the register mean by 24.1 to 47.9 ps at SS (from the clock
+       script's sink dump on run r09, whose database and parasitics (but for
+       the SPEF date line) run r10 rebuilt unchanged)
    * - DR-14
      - serious
      - Point-fed bumps over the bank rows and staging columns give about 4%
@@ -141,7 +143,7 @@ runs are named by their plusargs (``+test=NAME``).
        every pad, M8 and M9 are widened over the macros, the M5-to-M8 stacks
        have eight rows of cuts, and static IR is run on the floorplan's grid
        with the macros' sign-off power.
-     - Floorplan IR run; sign-off ``ir`` in run r09: VDD 2.41%, VSS 2.33%,
+     - Floorplan IR run; sign-off ``ir`` in run r10: VDD 2.41%, VSS 2.33%,
        both at the east staging column (r08: 3.68% and 4.63%, r06: 2.52%
        and 6.51%)
    * - DR-15
@@ -150,7 +152,7 @@ runs are named by their plusargs (``+test=NAME``).
      - SLVT is allowed in the tree, the clock nets above the leaves route on
        M6 and M7 and are estimated with M7, and the gate taps hang a level
        ahead of the register taps.
-     - Own clock script at SS in run r09: 321.6 ps on the extracted
+     - Own clock script at SS in run r10: 321.6 ps on the extracted
        parasitics (r06: 358.6 ps)
    * - DR-16
      - minor
@@ -158,7 +160,7 @@ runs are named by their plusargs (``+test=NAME``).
        keep-out.
      - The trunk ends at a buffer outside the keep-out and the H-tree is
        offset from it.
-     - Floorplan check in CI; clock stage in runs r05 to r09 (the trunk ends
+     - Floorplan check in CI; clock stage in runs r05 to r10 (the trunk ends
        at ``clk_trunk_2``, outside the keep-out)
    * - DR-17
      - minor

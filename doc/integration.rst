@@ -10,7 +10,9 @@ and their behaviour are specified in *Pukeko-TXB interface*, and the design
 itself in *Pukeko-TXB implementation plan*.
 
 Figures marked (run r09) come from the routed layout of run r09, release
-1.1, and are replaced by those of each new layout.
+1.1, and are replaced by those of each new layout. Run r10, a later
+clean-clone ``make signoff`` alone on the machine, rebuilt the same
+databases and gave the same figures.
 
 Outline and orientation
 -----------------------
@@ -353,7 +355,10 @@ of static drop, hold at FF and slew, which run r09 meets as below.
      - no pin over 320 ps at SS, worst 306.9 ps
 
 The run is recorded in *r09: grid for the drop and ECO rounds, from a clean
-clone*.
+clone*. Run r10 (*r10: the closing run, from a clean clone, alone on the
+machine*) rebuilt every stage from a later commit, whose changes since r09
+are records and documents only, and gave SIGNOFF PASS with the same
+databases, GDS geometry and figures.
 
 Views
 -----

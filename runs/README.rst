@@ -102,3 +102,12 @@ figure the run did not reach.
      - 0
      - 0 router, 0 deck
      - 50,324 / 7,535
+   * - `r10 <r10_closure.rst>`_
+     - b06d7b5
+     - GDS, SIGNOFF PASS, views; alone on the machine, every database as r09's (release 1.1)
+     - +16.5
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 50,324 / 7,535

@@ -233,6 +233,18 @@ The Liberty figures equal those of r09's views.
 The layout picture drawn by ``scripts/layout_picture.py`` from r10's
 final DEF is byte for byte the one committed from r09.
 
-Not done: the kit's deck has not run on every window of the final layout;
-besides the default draw above, r09's layout, which is r10's, passed the
-draws of ``--seed`` 2 and 3.
+After the release run, sign-off's ``drc`` alone ran on r10's layout with
+``--seed`` 4 and 5 (``--only drc``, each with its own ``--out``, on 7 cores
+each, side by side), two more draws of 89 windows each:
+
+::
+
+   seed 4: PASS  drc          3 of 3 items passed, 1267 s
+           note: 73487 markers lie in 16 rules that stock blocks break too, and are not judged
+   seed 5: PASS  drc          3 of 3 items passed, 1251 s
+           note: 69218 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Not done: the kit's deck has not run on every window of the final layout.
+It has run on five draws of 89 of the 442 windows (the default draw, and
+``--seed`` 2 and 3 on r09's layout, which is r10's, and 4 and 5 here), and
+draws may overlap, so some windows are still unread.

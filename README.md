@@ -86,8 +86,8 @@ Open (no sign-off item is open; these are margins and limits of coverage):
   r09 (the same database as r10), inside the plan's 20 to 55 ps window but with 4.1 ps to spare at the
   low end.
 - The kit's DRC deck ran on sign-off's default draw of 89 of the die's 442
-  windows, and passed on two more draws (`--seed` 2 and 3); it has not run
-  on every window.
+  windows, and passed on four more draws (`--seed` 2 to 5); draws may
+  overlap, and it has not run on every window.
 - `make ci` took 17 minutes at commit 208b987 and 18 to 24 minutes before,
   about the 20 minutes it aims at.
 

@@ -28,7 +28,7 @@ LIBRARIES := flow/scripts/libraries.tcl $(SENSOR_VIEWS)
 CELLS_MW ?= 50
 SOURCES ?= signoff/txb_sources.toml
 
-.PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch place \
+.PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch spare-map spares check-spares test-check-spares eco-metal eco-signoff place \
         scan-sim xprop cts check-clock check-clock-groute repair groute route eco final gds own-checks ci ci-flow model bench \
         signoff clean FORCE
 
@@ -99,11 +99,40 @@ scan-stitch: $(BUILD)/3_scan.odb
 $(BUILD)/3_scan.odb: $(BUILD)/scan_stitch.sum
 	IN_ODB=$(BUILD)/3_gpl.odb OUT_ODB=$@ $(OPENROAD) flow/scripts/scan_stitch.tcl > $(BUILD)/scan_stitch.log
 
+# spare cells: a short global route of the placement gives the congestion
+# map, and the clusters are put where the registers are, off its crowded
+# windows (implementation plan, section Spare cells)
+INPUTS_spare_map := $(BUILD)/3_scan.odb flow/scripts/spare_map.tcl
+spare-map: $(BUILD)/spare_map.csv
+$(BUILD)/spare_map.csv: $(BUILD)/spare_map.sum
+	IN_ODB=$(BUILD)/3_scan.odb OUT_CSV=$@ ROUTE=1 $(OPENROAD) flow/scripts/spare_map.tcl > $(BUILD)/spare_map.log
+
+INPUTS_spares := $(BUILD)/3_scan.odb $(BUILD)/spare_map.csv flow/scripts/spares.tcl
+spares: $(BUILD)/3_spare.odb
+$(BUILD)/3_spare.odb: $(BUILD)/spares.sum
+	IN_ODB=$(BUILD)/3_scan.odb MAP=$(BUILD)/spare_map.csv OUT_ODB=$@ $(OPENROAD) flow/scripts/spares.tcl > $(BUILD)/spares.log
+	grep "^spare" $(BUILD)/spares.log
+
+# the spare check on a database (SPARE_DB, the final one by default), with
+# the congestion map of the run's own global route where there is one
+SPARE_DB ?= $(BUILD)/final.odb
+check-spares: $(SPARE_DB)
+	@if [ -f $(BUILD)/6_groute.odb ] && [ "$(SPARE_DB)" = "$(BUILD)/final.odb" ]; then \
+	  IN_ODB=$(BUILD)/6_groute.odb OUT_CSV=$(BUILD)/spare_map_groute.csv $(OPENROAD) flow/scripts/spare_map.tcl > $(BUILD)/spare_map_groute.log; \
+	  export MAP=$(BUILD)/spare_map_groute.csv; \
+	fi; \
+	SCAN_LIST=$(BUILD)/scan_chains.txt openroad -no_init -exit -db $(SPARE_DB) scripts/check_spares.tcl | tee $(BUILD)/check_spares.log
+
+# the spare check seen to fail: on the database before the spares, and on
+# one with a spare taken out of a cluster
+test-check-spares: $(BUILD)/3_scan.odb $(BUILD)/3_spare.odb
+	scripts/test_check_spares.sh $(BUILD)/3_scan.odb $(BUILD)/3_spare.odb $(BUILD)/check_spares_test
+
 # port buffers, repair and detailed placement
-INPUTS_place := $(BUILD)/3_scan.odb flow/scripts/detail_place.tcl flow/scripts/crossbar.tcl $(LIBRARIES) $(SDC_ALL)
+INPUTS_place := $(BUILD)/3_spare.odb flow/scripts/detail_place.tcl flow/scripts/crossbar.tcl $(LIBRARIES) $(SDC_ALL)
 place: $(BUILD)/4_place.odb
 $(BUILD)/4_place.odb: $(BUILD)/place.sum
-	IN_ODB=$(BUILD)/3_scan.odb SDC=$(SDC_FUNC) OUT_ODB=$@ REPORT_DIR=$(BUILD)/place_reports \
+	IN_ODB=$(BUILD)/3_spare.odb SDC=$(SDC_FUNC) OUT_ODB=$@ REPORT_DIR=$(BUILD)/place_reports \
 	  $(OPENROAD) flow/scripts/detail_place.tcl > $(BUILD)/detail_place.log
 
 # clock tree: trunk, H-tree, tree builder below the taps, macro clock pins hung back on
@@ -169,11 +198,33 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	$(PYTHON_EXE) scripts/def2gds.py $(BUILD)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) -- $(GDS_FILES) \
 	  > $(BUILD)/gds.log
 
-# CI: the flow through global placement and scan stitching, the floorplan
-# check, and sign-off's early run (constraints in both modes, taps) on that
+# Metal-only ECO on the released final database (RELEASE_ODB): a patch of
+# connections on spare cells and existing nets, the touched nets routed
+# again, extraction, and a new final database, DEF, netlist and GDS in a
+# build folder of its own. Its sign-off: signoff/txb_eco.toml (eco-signoff).
+ECO_BUILD ?= build/eco
+RELEASE_ODB ?= $(BUILD)/final.odb
+PATCH ?= eco/trial.patch
+INPUTS_eco_metal := $(RELEASE_ODB) $(PATCH) flow/scripts/eco_metal.tcl $(LIBRARIES) $(SDC_ALL) scripts/def2gds.py
+PARAMS_eco_metal := DRT_THREADS=$(DRT_THREADS) ECO_BUILD=$(ECO_BUILD)
+eco-metal: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(BUILD)/eco_metal.sum
+	mkdir -p $(ECO_BUILD)
+	IN_ODB=$(RELEASE_ODB) PATCH=$(PATCH) OUT_DIR=$(ECO_BUILD) SDC=$(SDC_FUNC) DRT_THREADS=$(DRT_THREADS) \
+	  openroad -exit -no_init -threads $(DRT_THREADS) flow/scripts/eco_metal.tcl > $(ECO_BUILD)/eco_metal.log
+	$(PYTHON_EXE) scripts/def2gds.py $(ECO_BUILD)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) -- $(GDS_FILES) \
+	  > $(ECO_BUILD)/gds.log
+
+eco-signoff: $(ECO_BUILD)/final.gds
+	signoff run signoff/txb_eco.toml --out build/signoff/eco
+
+# CI: the flow through global placement, scan stitching and the spares, the
+# floorplan check, the spare check and its failing test, and sign-off's early run (constraints in both modes, taps) on that
 # database
-ci-flow: $(BUILD)/3_scan.odb $(BUILD)/ir_floorplan.log
+ci-flow: $(BUILD)/3_scan.odb $(BUILD)/3_spare.odb $(BUILD)/ir_floorplan.log
 	openroad -exit -no_init -db $(BUILD)/3_scan.odb scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(BUILD)/3_spare.odb
+	$(MAKE) --no-print-directory test-check-spares
 	signoff run signoff/txb.toml --early $(BUILD)/3_scan.odb --out build/signoff/early
 
 # four-state simulation: no control output unknown after reset
@@ -196,7 +247,8 @@ bench:
 # earlier one fails: the four-state simulation, the scan shift through every
 # chain, the clock tree at SS, TT and FF over every sink on the extracted
 # parasitics of the sign-off run, the SLVT share and the sensor's place, and
-# the static drop on VDD_SENSOR from the sign-off run's own IR output.
+# the static drop on VDD_SENSOR from the sign-off run's own IR output, and
+# the spare cells' mix, reach, wiring and congestion.
 SIGNOFF_OUT ?= build/signoff/txb
 own-checks: $(BUILD)/final.odb
 	@status=0; \
@@ -206,6 +258,7 @@ own-checks: $(BUILD)/final.odb
 	  | tee $(BUILD)/check_clock_final.log || status=1; \
 	openroad -no_init -exit -db $(BUILD)/final.odb scripts/check_final.tcl | tee $(BUILD)/check_final.log || status=1; \
 	python3 scripts/check_sensor_drop.py $(SIGNOFF_OUT) | tee $(BUILD)/check_sensor_drop.log || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	if [ $$status -ne 0 ]; then echo "own checks: some failed"; else echo "own checks: all passed"; fi; \
 	exit $$status
 

@@ -287,6 +287,133 @@ needed. In ``shift`` mode ``scan_en`` is held at 1 and the clock runs at
 10 ns; at-speed capture is timed as ``func``. ``alarm`` is held low while
 ``scan_en`` is high.
 
+Spare cells
+-----------
+
+The block is built once and placed 96 times, so a logic fix found after its
+base layers are fixed must be made in metal alone. Spare cells, placed, tied
+off and spread over the registers, make that possible; the metal-only ECO
+stage connects them (section Metal-only ECO below).
+
+Mix. Every cluster holds the same seventeen cells, all at the regular
+threshold (``_R``), none of them of the drives that repair may not use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - two-input NAND
+     - ``NAND2x1``
+     - 2
+   * - two-input NOR
+     - ``NOR2x1``
+     - 2
+   * - inverter, low drive
+     - ``INVx1``
+     - 2
+   * - inverter, high drive
+     - ``INVx4``
+     - 1
+   * - buffer, low drive
+     - ``BUFx2``
+     - 2
+   * - buffer, high drive
+     - ``BUFx4``
+     - 1
+   * - AND-OR
+     - ``AO21x1``
+     - 1
+   * - OR-AND
+     - ``OA21x2``
+     - 1
+   * - XOR
+     - ``XOR2x1``
+     - 1
+   * - flip-flop
+     - ``DFFHQNx1``
+     - 2
+   * - tie low
+     - ``TIELOx1``
+     - 2
+
+Each input is tied low through one of its cluster's two tie cells, each output
+is left open, and the combinational spares, the tie cells and the tie nets are
+marked dont_touch. The spare flip-flops are left free: their clock pins join
+the clock root before the tree is built, so the tree builder clocks them from
+a leaf like any register and a patch needs no clock edit. They are plain
+flip-flops, not on the scan chains: a patch that uses one adds an untested
+register, and chains of equal length stay as they were. The own checks fail
+on a spare flip-flop found on a chain, and the scan shift through all sixteen
+chains shows the chains unchanged in length.
+
+Clusters. The core is cut into 8 by 6 tiles of about 31 by 27 um; every tile
+with 20 registers or more gets a cluster at its registers' centroid, and
+clusters are then added at the registers that are still furthest from one,
+until every register lies within 22 um of a cluster site. On release 1.1's
+placement this gives 40 clusters of 17 cells, 680 cells, about 1.4% of the
+50,324 cells of release 1.1.
+
+Places. Because the sites follow the registers, clusters fall in the request
+intake and conflict solver at the west edge, across the crossbar band, in the
+output queue and staging lanes at the east edge, and along the register port
+and sensor interface at the south edge, and in the bank channels; none is
+over a macro. Each site is moved to the nearest point that lies 2 um inside
+the core, 2 um outside every macro, outside the sensor's 4 um halo by 2 um
+more, and in a 5 um window whose global-route use of M2 to M5 is under 80%.
+That use comes from a short global route of the global placement, made for
+the purpose before the spares go in. The own checks read the same use from
+the run's own global route and fail on a cluster in a window used 90% or
+more, the congested channels of this design (the crossbar band around the
+sensor, and the mouths of the bank channels).
+
+Reach. No register may be more than 25 um from the centre of its nearest
+cluster; the stage aims at 22 um and leaves 3 um for legalisation. A patch
+runs from the neighbourhood of a register to a spare and back, so it adds at
+most two 25 um legs, about 50 um of wire. At the platform's mean signal wire
+values (32 ohm and 0.17 fF per um) that is 1.6 kohm and 8.7 fF, about 7 ps of
+wire delay by Elmore's estimate, less than 1% of the 1,000 ps cycle. The
+figure bounds the wire only: a patch also adds its gates' delay, which needs
+a path with that slack, read from the path report when the fix is made.
+
+Stages. ``make spare-map`` routes the scan-stitched placement globally and
+writes the use of each 5 um window; ``make spares`` inserts the clusters and
+writes ``3_spare.odb``, which detailed placement legalises with everything
+else. ``make check-spares`` prints the spares of each kind, the clusters and
+the largest distance from a register to its cluster, and fails on a kind
+missing from a cluster, a distance over 25 um, a fault in the ties, outputs,
+dont_touch marks, clocks or scan, or a cluster in a congested window.
+
+Metal-only ECO
+--------------
+
+A logic fix after the base layers are fixed is a patch: a short text file of
+connections to break and make on spare cells and existing nets (``net NAME``,
+``disconnect INST PIN``, ``connect INST PIN NET``). ``make eco-metal
+PATCH=FILE`` applies it to the released final database (``RELEASE_ODB``,
+``build/txb/final.odb`` by default) with ``flow/scripts/eco_metal.tcl``:
+
+- it refuses an unknown line, a missing cell, pin or net, a connect to a pin
+  that is still connected, a clock net, and a touched net left with no
+  driver, two drivers or no load;
+- it lifts the dont_touch marks of the touched spares and tie nets for the
+  edit and puts them back after it;
+- it destroys the wires of the touched nets only, routes them again by an
+  incremental global route and the detailed router (a net whose pin loses
+  its access point is routed again too), and fails on any marker left;
+- it keeps every cell's master, place and orientation, filler and taps
+  included, and fails if any differs from the release;
+- it extracts with sign-off's rules, reports setup and hold at SS and FF,
+  and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` into
+  ``build/eco``, and the GDS beside them.
+
+``make eco-signoff`` signs the result off with the same limits and checks as
+the release, and with the release's final database as the frozen start: the
+base layers, the placement, the pins, the outline and the clock tree must be
+those of the release. A patch that uses a spare flip-flop needs no clock
+edit, since its clock pin is already on a leaf of the tree.
+
 Floorplan
 ---------
 

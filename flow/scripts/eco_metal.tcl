@@ -1,0 +1,324 @@
+# Metal-only ECO: a patch of connections made and broken on spare cells and
+# existing nets, applied to a released final database (implementation plan,
+# section Metal-only ECO). Every cell keeps its master, place and
+# orientation, filler and taps included; no cell is added or removed. Only
+# the nets whose pins change lose their wires and are routed again
+# (incremental global route, then the detailed router). The result is
+# extracted with sign-off's rules and written as final.odb, final.def,
+# final.v and final.spef into a folder of its own; the GDS is streamed from
+# that DEF by the make target.
+#
+# The patch is a text file, one edit a line, names as the database spells
+# them, '#' to the end of a line a comment:
+#   net NAME               make a new net
+#   disconnect INST PIN    take the pin off its net
+#   connect INST PIN NET   put an unconnected pin on a net
+# The stage fails on an unknown line, a missing cell, pin or net, a connect
+# to a pin already connected, a touched net left with no driver, two drivers
+# or no load, a clock net touched, a cell moved or changed, or any router
+# marker left.
+#
+# IN_ODB, PATCH, OUT_DIR, SDC, DRT_THREADS (optional DRT_END_ITER)
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners slow fast
+foreach corner {slow fast} kit {SS FF} sensor {ss ff} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit}_nldm_*]] 0]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+  read_liberty -corner $corner macros/thermal_droop_sensor_$sensor.lib
+}
+
+read_db $::env(IN_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set threads [expr {[info exists ::env(DRT_THREADS)] ? $::env(DRT_THREADS) : 8}]
+set_thread_count $threads
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set block [ord::get_db_block]
+
+proc fail {message} {
+  puts "eco_metal: $message"
+  exit 1
+}
+
+# every cell's master, place, orientation and status before the patch
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+set before [cell_places]
+puts "cells read: [dict size $before]"
+
+# the patch
+if {![file exists $::env(PATCH)]} {
+  fail "no patch $::env(PATCH)"
+}
+set edits {}
+set file [open $::env(PATCH)]
+set number 0
+while {[gets $file line] >= 0} {
+  incr number
+  regsub {#.*$} $line {} line
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] == 0} {
+    continue
+  }
+  set shape [list [lindex $words 0] [llength $words]]
+  if {$shape ni {{net 2} {disconnect 3} {connect 4}}} {
+    fail "line $number of the patch is not an edit: $line"
+  }
+  lappend edits [list $number {*}$words]
+}
+close $file
+if {[llength $edits] == 0} {
+  fail "the patch $::env(PATCH) holds no edit"
+}
+
+proc find_iterm {number inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    fail "line $number: no cell $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "line $number: $inst_name has no pin $pin"
+  }
+  return $iterm
+}
+
+# clock nets may not be touched: the tree stays as released
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+
+global_route -start_incremental
+
+# dont_touch marks on touched cells and nets are lifted for the edit and
+# put back afterwards
+set touched_nets [dict create]
+set touched_cells [dict create]
+proc touch_net {net} {
+  if {![dict exists $::touched_nets [$net getName]]} {
+    dict set ::touched_nets [$net getName] [list $net [$net isDoNotTouch]]
+    $net setDoNotTouch 0
+  }
+}
+proc touch_cell {inst} {
+  if {![dict exists $::touched_cells [$inst getName]]} {
+    dict set ::touched_cells [$inst getName] [list $inst [$inst isDoNotTouch]]
+    $inst setDoNotTouch 0
+  }
+}
+
+set made 0
+set broken 0
+set created 0
+foreach edit $edits {
+  lassign $edit number verb a b c
+  switch $verb {
+    net {
+      if {[$block findNet $a] ne "NULL"} {
+        fail "line $number: net $a exists already"
+      }
+      set net [odb::dbNet_create $block $a]
+      dict set touched_nets $a [list $net 0]
+      incr created
+    }
+    disconnect {
+      set iterm [find_iterm $number $a $b]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "line $number: $a/$b is not connected"
+      }
+      if {[dict exists $clock_nets [$net getName]]} {
+        fail "line $number: $a/$b is on the clock net [$net getName]"
+      }
+      touch_net $net
+      touch_cell [$iterm getInst]
+      $iterm disconnect
+      incr broken
+    }
+    connect {
+      set iterm [find_iterm $number $a $b]
+      if {[$iterm getNet] ne "NULL"} {
+        fail "line $number: $a/$b is on [[$iterm getNet] getName] already; disconnect it first"
+      }
+      set net [$block findNet $c]
+      if {$net eq "NULL"} {
+        fail "line $number: no net $c"
+      }
+      if {[dict exists $clock_nets $c]} {
+        fail "line $number: $c is a clock net"
+      }
+      touch_net $net
+      touch_cell [$iterm getInst]
+      $iterm connect $net
+      incr made
+    }
+  }
+}
+puts "patch: $created nets made, $broken connections broken, $made made"
+
+# each touched net: one driver (a cell's output or an input port) and a load,
+# or no pin at all; a tie net may lose loads but keeps its driver
+foreach {name held} $touched_nets {
+  set net [lindex $held 0]
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers == 0 && $loads == 0} {
+    continue
+  }
+  if {$drivers != 1 || $loads == 0} {
+    fail "net $name has $drivers drivers and $loads loads after the patch"
+  }
+}
+
+# the touched nets lose their wires and are routed again
+set rerouted {}
+foreach {name held} $touched_nets {
+  set net [lindex $held 0]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend rerouted $name
+  }
+}
+puts "nets to route: [llength $rerouted] [lrange $rerouted 0 19]"
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# A pin left without an access point (DRT-1231) stops the router, on a net
+# that was not touched too: that net's wire is destroyed and the router run
+# again, up to five times.
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
+set also {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $out_dir/route_drc.rpt \
+      -droute_end_iter $end_iter \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+    fail "detailed route: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[dict exists $clock_nets [$net getName]]} {
+    fail "clock net [$net getName] has no access point at $inst_name/$pin_name"
+  }
+  puts "route again without the wire of [$net getName], at $inst_name/$pin_name"
+  lappend also [$net getName]
+  odb::dbWire_destroy [$net getWire]
+}
+set markers [detailed_route_num_drvs]
+puts "router markers: $markers; nets also routed again for pin access: [llength $also] $also"
+
+# marks back as they were
+foreach {name held} $touched_nets {
+  lassign $held net mark
+  if {[$block findNet $name] ne "NULL"} {
+    $net setDoNotTouch $mark
+  }
+}
+foreach {name held} $touched_cells {
+  lassign $held inst mark
+  $inst setDoNotTouch $mark
+}
+
+# no cell added, removed, moved, flipped or changed
+set after [cell_places]
+set changed {}
+dict for {name place} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $place} {
+    lappend changed $name
+  }
+}
+dict for {name place} $after {
+  if {![dict exists $before $name]} {
+    lappend changed $name
+  }
+}
+puts "cells changed, moved, added or removed: [llength $changed] [lrange $changed 0 9]"
+if {[llength $changed] > 0} {
+  fail "the patch is not metal-only: [llength $changed] cells differ from the release"
+}
+check_antennas -report_file $out_dir/antenna.rpt
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
+if {$markers > 0} {
+  fail "$markers router markers left"
+}
+
+# extraction with sign-off's rules in a session of its own (the extractor
+# rewrites the wires it reads), then timing at SS and FF on it
+set script $out_dir/extract.tcl
+set f [open $script w]
+puts $f [list read_db $out_dir/final.odb]
+puts $f "define_process_corner -ext_model_index 0 X"
+puts $f [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+puts $f [list write_spef $out_dir/final.spef]
+close $f
+exec openroad -exit -no_init -threads 1 $script > $out_dir/extract.log 2>@1
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "eco_metal %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL"} {
+        report_checks -through $pin -path_delay max -scenes slow -format end -digits 1 >> $out_dir/patched_paths.rpt
+      }
+    }
+  }
+}
+puts "eco_metal: done"

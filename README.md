@@ -26,6 +26,13 @@ rebuilt every stage through the ECO to GDS; `signoff run` gave SIGNOFF PASS
 record. Its databases are those of run r09 (commit afec3b0), the layout of
 release 1.1. `signoff/pending` is empty.
 
+**Main is ahead of release 1.1 and not signed off.** It adds spare cells,
+put in by a stage of their own after global placement, and a metal-only ECO
+stage (implementation plan, sections Spare cells and Metal-only ECO). These
+change the layout, not the RTL. Release 1.2, the layout with the spares, has
+not yet passed sign-off; until it does, release 1.1 (commit afec3b0) is the
+signed-off layout, and the figures below are release 1.1's.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
@@ -101,6 +108,7 @@ machine* and in `runs/signoff.csv`.
 |---|---|---|---|
 | 1.0 | 5beb1f2 | r08 | not signed off: static drop, hold at FF and slew open |
 | 1.1 | afec3b0 | r09; rebuilt unchanged by r10 at b06d7b5 | signed off: SIGNOFF PASS in both runs and in `signoff run --release` on each |
+| 1.2 | not yet | not yet | in progress: release 1.1 with spare cells; not signed off |
 
 The hand-off views of a release are built by `make views` from its final
 database and the sign-off run's extraction, into `build/txb/views`: the GDS,
@@ -124,12 +132,14 @@ needs `rumur` (Debian package).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching, the floorplan check and sign-off's early run |
+| `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching and the spares, the floorplan check, the spare check and its failing test, and sign-off's early run |
 | `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks`; 4 h 24 min in run r10, on a machine where the router ran about 1.5 times slower than in r09 |
 | `make views` | the hand-off views of the final database, each read back |
-| `make own-checks` | four-state simulation, scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share, sensor place, outline, drop on `VDD_SENSOR` |
+| `make own-checks` | four-state simulation, scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share, sensor place, outline, drop on `VDD_SENSOR`, spare cells |
 | `make place`, `make cts check-clock`, `make groute check-clock-groute` | the flow to a stage, with the clock check on placement or global-route parasitics |
 | `make route eco final gds` | detailed route (14 threads, up to 30 iterations, fails on any marker), the ECO on the extracted routes, filler, GDS |
+| `make spare-map spares`, `make check-spares` | the congestion map of the placement and the spare clusters after global placement; the spare check (mix, reach, ties, clock, scan, congestion) on the final database or on `SPARE_DB` |
+| `make eco-metal PATCH=...`, `make eco-signoff` | the metal-only ECO on the final database (`RELEASE_ODB`) into `build/eco`, and its sign-off with `signoff/txb_eco.toml` |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` may be a link to a folder elsewhere; each stage is redone when the

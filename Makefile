@@ -28,7 +28,7 @@ LIBRARIES := flow/scripts/libraries.tcl $(SENSOR_VIEWS)
 CELLS_MW ?= 50
 SOURCES ?= signoff/txb_sources.toml
 
-.PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch spare-map spares check-spares test-check-spares eco-metal eco-signoff place \
+.PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch spare-map spares check-spares test-check-spares trial-patch eco-metal eco-signoff place \
         scan-sim xprop cts check-clock check-clock-groute repair groute route eco final gds own-checks ci ci-flow model bench \
         signoff clean FORCE
 
@@ -214,6 +214,13 @@ $(ECO_BUILD)/final.gds: $(BUILD)/eco_metal.sum
 	  openroad -exit -no_init -threads $(DRT_THREADS) flow/scripts/eco_metal.tcl > $(ECO_BUILD)/eco_metal.log
 	$(PYTHON_EXE) scripts/def2gds.py $(ECO_BUILD)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) -- $(GDS_FILES) \
 	  > $(ECO_BUILD)/gds.log
+
+# the trial patch (function kept) from the release's final database and the
+# sign-off run's SS parasitics; it is committed as eco/trial.patch
+trial-patch: $(BUILD)/final.odb
+	IN_ODB=$(BUILD)/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT_PATCH=eco/trial.patch \
+	  openroad -exit -no_init -threads 1 scripts/trial_patch.tcl > $(BUILD)/trial_patch.log
+	tail -1 $(BUILD)/trial_patch.log
 
 eco-signoff: $(ECO_BUILD)/final.gds
 	signoff run signoff/txb_eco.toml --out build/signoff/eco

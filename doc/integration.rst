@@ -331,6 +331,29 @@ The three Liberty views differ only in voltage and temperature, so the
 sensor has one set of timing figures for all corners. The SDC derates it, like
 the kit's typical-only SRAM views, by 10% instead of 5%.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.2 the block carries spare cells for fixes made in metal alone,
+so that a logic fix found after the base layers are fixed does not need new
+base masks for the 96 copies. They sit in clusters of 17 regular-threshold
+cells (two NAND2, two NOR2, two INVx1, an INVx4, two BUFx2, a BUFx4, an AO21,
+an OA21, an XOR2, two flip-flops and two tie cells) placed where the
+registers are, every register within 25 um of a cluster. Their inputs are
+tied low and their outputs are open, so they add no path to the block's
+timing; the combinational spares draw leakage only. The spare flip-flops are
+clocked from leaves of the tree, so they load it, draw clock power and count
+among its sinks in the clock figures; they are on no scan chain. The implementation plan (section Spare cells) gives the mix, the
+places and the reach.
+
+A fix is a patch of connections on the spares and existing nets, applied to
+the released final database by ``make eco-metal`` and signed off by ``make
+eco-signoff``, whose frozen check holds the base layers, placement, pins,
+outline and clock tree to those of the release (implementation plan, section
+Metal-only ECO). A patched block keeps the pins and outline of its release;
+its netlist, parasitics and timing change, so its views must be written again
+from the patched database before the top uses them.
+
 Sign-off status
 ---------------
 

@@ -399,9 +399,11 @@ PATCH=FILE`` applies it to the released final database (``RELEASE_ODB``,
   driver, two drivers or no load;
 - it lifts the dont_touch marks of the touched spares and tie nets for the
   edit and puts them back after it;
-- it destroys the wires of the touched nets only, routes them again by an
-  incremental global route and the detailed router (a net whose pin loses
-  its access point is routed again too), and fails on any marker left;
+- it destroys the wires of the touched nets only and routes them again by an
+  incremental global route and the detailed router, with every other signal
+  wire held FIXED so that the router leaves it in place (a net whose pin
+  loses its access point is routed again too); it fails on any marker left
+  and on any held wire that changed;
 - it keeps every cell's master, place and orientation, filler and taps
   included, and fails if any differs from the release;
 - it extracts with sign-off's rules, reports setup and hold at SS and FF,

@@ -212,6 +212,7 @@ if {[info exists ::env(MAP)]} {
     }
     close $f
     set highest 0.0
+    set highest_name -
     set crowded {}
     set unread {}
     foreach centre $centres {
@@ -222,7 +223,10 @@ if {[info exists ::env(MAP)]} {
         continue
       }
       set ratio [dict get $use $key]
-      set highest [expr {max($highest, $ratio)}]
+      if {$ratio > $highest} {
+        set highest $ratio
+        set highest_name spare_$cluster
+      }
       if {$ratio >= $use_limit} {
         lappend crowded "spare_$cluster ($ratio)"
       }
@@ -234,7 +238,7 @@ if {[info exists ::env(MAP)]} {
       puts "  in congested windows: [join $crowded {, }]"
     }
     report [expr {[dict size $use] > 0 && [llength $crowded] == 0 && [llength $unread] == 0}] spare-channels \
-      [format "highest global-route use on M2 to M5 at a cluster %.2f (below %.2f)" $highest $use_limit]
+      [format "highest global-route use on M2 to M5 at a cluster %.3f, at %s (below %.2f)" $highest $highest_name $use_limit]
   }
 }
 

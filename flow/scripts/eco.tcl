@@ -262,8 +262,11 @@ proc left_over {} {
 # A round repairs on the latest extraction, routes what changed, and is
 # extracted again. A second round takes what the first one's new wires
 # left. On run r08's routes, one round left 110 slew pins, all on five nets
-# that the design repair had made, and 4 hold endpoints at FF.
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# that the design repair had made, and 4 hold endpoints at FF. On run r11's
+# (the layout with spare cells) the second round left 2 slew pins at FF, 0.3
+# and 0.4 ps over the limit, which sign-off failed; so rounds go on, up to
+# four, until a round leaves nothing.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
 set hold_margin 5
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -3,7 +3,8 @@
 # section Metal-only ECO). Every cell keeps its master, place and
 # orientation, filler and taps included; no cell is added or removed. Only
 # the nets whose pins change lose their wires and are routed again
-# (incremental global route, then the detailed router). The result is
+# (incremental global route, then the detailed router, with every other
+# signal wire held FIXED). The result is
 # extracted with sign-off's rules and written as final.odb, final.def,
 # final.v and final.spef into a folder of its own; the GDS is streamed from
 # that DEF by the make target.
@@ -18,7 +19,8 @@
 # or no load, a clock net touched, a cell moved or changed, or any router
 # marker left.
 #
-# IN_ODB, PATCH, OUT_DIR, SDC, DRT_THREADS (optional DRT_END_ITER)
+# IN_ODB, PATCH, OUT_DIR, SDC, DRT_THREADS (optional DRT_END_ITER, and
+# DRY_RUN=1 to apply and check the patch without routing or writing)
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 define_corners slow fast
@@ -41,6 +43,8 @@ set_thread_count $threads
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+source flow/scripts/wire_type.tcl
 
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -204,6 +208,12 @@ foreach {name held} $touched_nets {
   }
 }
 
+# DRY_RUN=1 stops here, with the patch applied in memory and nothing written
+if {[info exists ::env(DRY_RUN)] && $::env(DRY_RUN)} {
+  puts "eco_metal: dry run, the patch applies; [dict size $touched_nets] nets and [dict size $touched_cells] cells touched"
+  exit 0
+}
+
 # the touched nets lose their wires and are routed again
 set rerouted {}
 foreach {name held} $touched_nets {
@@ -216,6 +226,23 @@ foreach {name held} $touched_nets {
   }
 }
 puts "nets to route: [llength $rerouted] [lrange $rerouted 0 19]"
+
+# Every other routed signal net is held: its wire is made FIXED, which the
+# router leaves where it is, and ROUTED again after the route. Each held
+# wire's length and segment count are compared before and after.
+proc wire_shape {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count]]}
+}
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  dict set held [$net getName] [list $net [wire_shape $net]]
+  set_wire_type $net FIXED
+}
+puts "wires held fixed: [dict size $held]"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # A pin left without an access point (DRT-1231) stops the router, on a net
@@ -248,6 +275,19 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set markers [detailed_route_num_drvs]
 puts "router markers: $markers; nets also routed again for pin access: [llength $also] $also"
+
+# held wires back to ROUTED, and any that changed counted
+set moved {}
+dict for {name entry} $held {
+  lassign $entry net shape
+  if {[$net getWire] ne "NULL"} {
+    set_wire_type $net ROUTED
+  }
+  if {[wire_shape $net] ne $shape && [lsearch $also $name] < 0} {
+    lappend moved $name
+  }
+}
+puts "held wires that changed: [llength $moved] [lrange $moved 0 9]"
 
 # marks back as they were
 foreach {name held} $touched_nets {
@@ -285,6 +325,9 @@ write_def $out_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
 if {$markers > 0} {
   fail "$markers router markers left"
+}
+if {[llength $moved] > 0} {
+  fail "[llength $moved] wires that the patch does not touch were changed by the router"
 }
 
 # extraction with sign-off's rules in a session of its own (the extractor

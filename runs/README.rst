@@ -111,3 +111,12 @@ figure the run did not reach.
      - 0
      - 0 router, 0 deck
      - 50,324 / 7,535
+   * - `r11 <r11_spares_signoff.rst>`_
+     - 9db0043
+     - GDS, SIGNOFF FAIL (``electrical``: 2 slew pins at FF); spare cells; alone on the machine
+     - +13.6 (ECO)
+     - 0
+     - +2.3 (FF, ECO)
+     - 0
+     - 0 router, 0 deck
+     - 51,033 / 7,613

@@ -31,7 +31,13 @@ put in by a stage of their own after global placement, and a metal-only ECO
 stage (implementation plan, sections Spare cells and Metal-only ECO). These
 change the layout, not the RTL. Release 1.2, the layout with the spares, has
 not yet passed sign-off; until it does, release 1.1 (commit afec3b0) is the
-signed-off layout, and the figures below are release 1.1's.
+signed-off layout, and the figures below are release 1.1's. The first
+clean-clone run of the flow with spares, r11 (commit 9db0043), gave SIGNOFF
+FAIL: two pins at FF were 0.3 and 0.4 ps over the 320 ps slew limit after
+the ECO's second and last round; every other check and every own check
+passed, and its clock insertion at SS had 19.4 ps to spare against release
+1.1's 28.4 ps. The ECO now runs up to four rounds (commit a7974c2); no run of
+that commit has finished.
 
 ## Targets and results
 
@@ -108,7 +114,7 @@ machine* and in `runs/signoff.csv`.
 |---|---|---|---|
 | 1.0 | 5beb1f2 | r08 | not signed off: static drop, hold at FF and slew open |
 | 1.1 | afec3b0 | r09; rebuilt unchanged by r10 at b06d7b5 | signed off: SIGNOFF PASS in both runs and in `signoff run --release` on each |
-| 1.2 | not yet | not yet | in progress: release 1.1 with spare cells; not signed off |
+| 1.2 | not yet | r11 at 9db0043 failed | in progress: release 1.1 with spare cells; not signed off |
 
 The hand-off views of a release are built by `make views` from its final
 database and the sign-off run's extraction, into `build/txb/views`: the GDS,

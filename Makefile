@@ -205,12 +205,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 ECO_BUILD ?= build/eco
 RELEASE_ODB ?= $(BUILD)/final.odb
 PATCH ?= eco/trial.patch
-INPUTS_eco_metal := $(RELEASE_ODB) $(PATCH) flow/scripts/eco_metal.tcl $(LIBRARIES) $(SDC_ALL) scripts/def2gds.py
+INPUTS_eco_metal := $(RELEASE_ODB) $(PATCH) flow/scripts/eco_metal.tcl flow/scripts/eco_metal_route.tcl $(LIBRARIES) $(SDC_ALL) scripts/def2gds.py
 PARAMS_eco_metal := DRT_THREADS=$(DRT_THREADS) ECO_BUILD=$(ECO_BUILD)
 eco-metal: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.gds: $(BUILD)/eco_metal.sum
 	mkdir -p $(ECO_BUILD)
-	IN_ODB=$(RELEASE_ODB) PATCH=$(PATCH) OUT_DIR=$(ECO_BUILD) SDC=$(SDC_FUNC) DRT_THREADS=$(DRT_THREADS) \
+	IN_ODB=$(RELEASE_ODB) PATCH=$(PATCH) OUT_DIR=$(ECO_BUILD) SDC=$(SDC_FUNC) DRT_THREADS=$(DRT_THREADS) LEF_FILES="$(LEF_FILES)" \
 	  openroad -exit -no_init -threads $(DRT_THREADS) flow/scripts/eco_metal.tcl > $(ECO_BUILD)/eco_metal.log
 	$(PYTHON_EXE) scripts/def2gds.py $(ECO_BUILD)/final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_FILES) -- $(GDS_FILES) \
 	  > $(ECO_BUILD)/gds.log

@@ -399,11 +399,15 @@ PATCH=FILE`` applies it to the released final database (``RELEASE_ODB``,
   driver, two drivers or no load;
 - it lifts the dont_touch marks of the touched spares and tie nets for the
   edit and puts them back after it;
-- it destroys the wires of the touched nets only and routes them again by an
-  incremental global route and the detailed router, with every other signal
-  wire held FIXED so that the router leaves it in place (a net whose pin
-  loses its access point is routed again too); it fails on any marker left
-  and on any held wire that changed;
+- it destroys the wires of the touched nets only and routes them again. The
+  detailed router rips up and moves neighbouring wires, the clock's too,
+  whatever their wire type, but leaves special wiring alone; so the touched
+  nets are routed in a scratch session (``flow/scripts/eco_metal_route.tcl``)
+  from the patched DEF, where every other wire has been made special wiring
+  of the same shapes, and their new wires are encoded back into the
+  release's database by layer, point, via and rule name. It fails on any
+  router marker, on a wire that came back for a net the patch did not touch,
+  and on any other wire that changed;
 - it keeps every cell's master, place and orientation, filler and taps
   included, and fails if any differs from the release;
 - it extracts with sign-off's rules, reports setup and hold at SS and FF,

@@ -2,9 +2,10 @@
 # existing nets, applied to a released final database (implementation plan,
 # section Metal-only ECO). Every cell keeps its master, place and
 # orientation, filler and taps included; no cell is added or removed. Only
-# the nets whose pins change lose their wires and are routed again
-# (incremental global route, then the detailed router, with every other
-# signal wire held FIXED). The result is
+# the nets whose pins change lose their wires and are routed again, in a
+# scratch session where every other wire is special wiring that the router
+# leaves alone (eco_metal_route.tcl); their new wires are encoded back into
+# this database, and no other wire changes. The result is
 # extracted with sign-off's rules and written as final.odb, final.def,
 # final.v and final.spef into a folder of its own; the GDS is streamed from
 # that DEF by the make target.
@@ -16,10 +17,10 @@
 #   connect INST PIN NET   put an unconnected pin on a net
 # The stage fails on an unknown line, a missing cell, pin or net, a connect
 # to a pin already connected, a touched net left with no driver, two drivers
-# or no load, a clock net touched, a cell moved or changed, or any router
-# marker left.
+# or no load, a clock net touched, a cell moved or changed, a wire that the
+# patch does not touch changed, or any router marker left.
 #
-# IN_ODB, PATCH, OUT_DIR, SDC, DRT_THREADS (optional DRT_END_ITER, and
+# IN_ODB, PATCH, OUT_DIR, SDC, LEF_FILES, DRT_THREADS (optional DRT_END_ITER, and
 # DRY_RUN=1 to apply and check the patch without routing or writing)
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -43,8 +44,6 @@ set_thread_count $threads
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-M7 -clock M6-M7
-
-source flow/scripts/wire_type.tcl
 
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -111,8 +110,6 @@ foreach net [$block getNets] {
     dict set clock_nets [$net getName] 1
   }
 }
-
-global_route -start_incremental
 
 # dont_touch marks on touched cells and nets are lifted for the edit and
 # put back afterwards
@@ -214,7 +211,12 @@ if {[info exists ::env(DRY_RUN)] && $::env(DRY_RUN)} {
   exit 0
 }
 
-# the touched nets lose their wires and are routed again
+# the touched nets lose their wires; every other signal and clock wire is
+# noted, to show afterwards that none changed
+proc wire_shape {net} {
+  set wire [$net getWire]
+  expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count]]}
+}
 set rerouted {}
 foreach {name held} $touched_nets {
   set net [lindex $held 0]
@@ -225,65 +227,110 @@ foreach {name held} $touched_nets {
     lappend rerouted $name
   }
 }
-puts "nets to route: [llength $rerouted] [lrange $rerouted 0 19]"
-
-# Every other routed signal net is held: its wire is made FIXED, which the
-# router leaves where it is, and ROUTED again after the route. Each held
-# wire's length and segment count are compared before and after.
-proc wire_shape {net} {
-  set wire [$net getWire]
-  expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count]]}
-}
+puts "nets to route: [llength $rerouted] $rerouted"
 set held [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
   dict set held [$net getName] [list $net [wire_shape $net]]
-  set_wire_type $net FIXED
 }
-puts "wires held fixed: [dict size $held]"
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+puts "wires held: [dict size $held]"
 
-# A pin left without an access point (DRT-1231) stops the router, on a net
-# that was not touched too: that net's wire is destroyed and the router run
-# again, up to five times.
+# The detailed router moves neighbouring wires, the clock's too, whatever
+# their wire type, so the touched nets are routed in a scratch session
+# (eco_metal_route.tcl) from the patched DEF, with every other wire made
+# special wiring there; their new wires come back by name.
+set f [open $out_dir/touched.txt w]
+puts $f [join $rerouted "\n"]
+close $f
+write_def $out_dir/patched.def
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
-set also {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $out_dir/route_drc.rpt \
-      -droute_end_iter $end_iter \
-      -drc_report_iter_step 10 \
-      -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
-    fail "detailed route: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  if {[dict exists $clock_nets [$net getName]]} {
-    fail "clock net [$net getName] has no access point at $inst_name/$pin_name"
-  }
-  puts "route again without the wire of [$net getName], at $inst_name/$pin_name"
-  lappend also [$net getName]
-  odb::dbWire_destroy [$net getWire]
+set status [catch {
+  exec env LEF_FILES=$::env(LEF_FILES) DEF=$out_dir/patched.def TOUCHED=$out_dir/touched.txt \
+    WIRES=$out_dir/wires.tcl DRT_THREADS=$threads DRT_END_ITER=$end_iter \
+    openroad -exit -no_init -threads $threads flow/scripts/eco_metal_route.tcl > $out_dir/route.log 2>@1
+} message]
+puts [exec tail -1 $out_dir/route.log]
+if {$status} {
+  fail "the scratch route failed (see $out_dir/route.log): $message"
 }
-set markers [detailed_route_num_drvs]
-puts "router markers: $markers; nets also routed again for pin access: [llength $also] $also"
 
-# held wires back to ROUTED, and any that changed counted
+# the new wires encoded into this database
+set tech [[ord::get_db] getTech]
+set f [open $out_dir/wires.tcl]
+set encoded 0
+set length 0
+while {[gets $f line] >= 0} {
+  lassign $line name entries wire_length ops
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [lsearch -exact $rerouted $name] < 0} {
+    fail "the scratch route wrote a wire for $name, which the patch did not touch"
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set layer ""
+  set rule {}
+  foreach op $ops {
+    set values [lrange $op 1 end]
+    switch [lindex $op 0] {
+      path {
+        set layer [$tech findLayer [lindex $values 0]]
+        set rule {}
+      }
+      rule {
+        set rule [$block findNonDefaultRule [lindex $values 0]]
+        if {$rule eq "NULL"} {
+          fail "$name: no rule [lindex $values 0]"
+        }
+        set rule [$rule getLayerRule $layer]
+      }
+      point {
+        if {$layer ne ""} {
+          if {$rule eq {}} {
+            $encoder newPath $layer ROUTED
+          } else {
+            $encoder newPath $layer ROUTED $rule
+          }
+          set layer ""
+        }
+        $encoder addPoint {*}$values
+      }
+      techvia {
+        $encoder addTechVia [$tech findVia [lindex $values 0]]
+      }
+      via {
+        set via [$block findVia [lindex $values 0]]
+        if {$via eq "NULL"} {
+          fail "$name: no via [lindex $values 0] in the release"
+        }
+        $encoder addVia $via
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+    }
+  }
+  $encoder end
+  if {[$wire length] != $entries} {
+    fail "$name: [$wire length] wire entries after encoding, $entries routed"
+  }
+  puts [format "  %s: %.1f um" $name [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+  incr encoded
+  set length [expr {$length + $wire_length}]
+}
+close $f
+if {$encoded != [llength $rerouted]} {
+  fail "$encoded wires came back for [llength $rerouted] nets"
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "wires encoded: %d, %.1f um" $encoded [expr {double($length) / $dbu}]]
+# no held wire changed
 set moved {}
 dict for {name entry} $held {
   lassign $entry net shape
-  if {[$net getWire] ne "NULL"} {
-    set_wire_type $net ROUTED
-  }
-  if {[wire_shape $net] ne $shape && [lsearch $also $name] < 0} {
+  if {[wire_shape $net] ne $shape} {
     lappend moved $name
   }
 }
@@ -323,9 +370,6 @@ check_antennas -report_file $out_dir/antenna.rpt
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
-if {$markers > 0} {
-  fail "$markers router markers left"
-}
 if {[llength $moved] > 0} {
   fail "[llength $moved] wires that the patch does not touch were changed by the router"
 }

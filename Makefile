@@ -28,7 +28,7 @@ LIBRARIES := flow/scripts/libraries.tcl $(SENSOR_VIEWS)
 CELLS_MW ?= 50
 SOURCES ?= signoff/txb_sources.toml
 
-.PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch spare-map spares check-spares test-check-spares trial-patch eco-metal eco-signoff place \
+.PHONY: synth floorplan scan-swap pdn sources ir-floorplan place-global scan-stitch spare-map spares check-spares test-check-spares trial-patch test-eco-metal eco-metal eco-signoff place \
         scan-sim xprop cts check-clock check-clock-groute repair groute route eco final gds own-checks ci ci-flow model bench \
         signoff clean FORCE
 
@@ -221,6 +221,12 @@ trial-patch: $(BUILD)/final.odb
 	IN_ODB=$(BUILD)/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef OUT_PATCH=eco/trial.patch \
 	  openroad -exit -no_init -threads 1 scripts/trial_patch.tcl > $(BUILD)/trial_patch.log
 	tail -1 $(BUILD)/trial_patch.log
+
+# the stage refuses bad patches (unknown line, pin still connected, net
+# without driver, clock net, missing cell) and applies the trial patch, all
+# without routing
+test-eco-metal: $(RELEASE_ODB) $(PATCH)
+	scripts/test_eco_metal.sh $(RELEASE_ODB) $(SDC_FUNC) $(PATCH) $(BUILD)/eco_metal_test
 
 eco-signoff: $(ECO_BUILD)/final.gds
 	signoff run signoff/txb_eco.toml --out build/signoff/eco

@@ -99,7 +99,9 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-M5 0.25
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
-global_route -verbose
+# the held wires fill some windows: a touched net may cross one, and the
+# detailed router, not the global one, decides whether it fits
+global_route -allow_congestion -verbose
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
 detailed_route -droute_end_iter $end_iter -verbose 1
 set markers [detailed_route_num_drvs]

@@ -414,6 +414,11 @@ PATCH=FILE`` applies it to the released final database (``RELEASE_ODB``,
   and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` into
   ``build/eco``, and the GDS beside them.
 
+``make test-eco-metal`` applies five bad patches without routing (an
+unknown line, a pin still connected, a net without a driver, a clock pin, a
+missing cell), each of which the stage must refuse, and the trial patch,
+which it must apply.
+
 ``make eco-signoff`` signs the result off with the same limits and checks as
 the release, and with the release's final database as the frozen start: the
 base layers, the placement, the pins, the outline and the clock tree must be

@@ -71,8 +71,10 @@ Stage times
    * - final, GDS, sign-off run, own checks
      - 03:47
 
-The router's markers after each iteration: 29,651, 12,595, 12,772, 976,
-124, 19, 13, 13, 0.
+The router's count at the end of each iteration's pass (its ``Completing
+100%`` lines): 29,651, 12,595, 12,772, 976, 124, 19, 13, 13, 0. Earlier
+records give the count that each iteration reports after it
+(``Number of violations``), which is higher in the first iterations.
 
 ECO and sign-off
 ----------------

@@ -104,7 +104,7 @@ runs are named by their plusargs (``+test=NAME``).
      - Two dedicated sensor bumps cannot both lie over the 22 um keep-out.
      - The two VDD lattice sites nearest the sensor are given to
        ``VDD_SENSOR``, with its own straps of under 16 ohm.
-     - Floorplan IR run on ``VDD_SENSOR``; sign-off ``ir`` in run r10
+     - Floorplan IR run on ``VDD_SENSOR``; sign-off ``ir`` in run r13
        (0.33% on ``VDD_SENSOR``, own check passes) and ``lvs`` (passes)
    * - DR-11
      - minor
@@ -120,8 +120,10 @@ runs are named by their plusargs (``+test=NAME``).
        common aim after the tree, the SRAMs 35 ps early; skew is measured over
        every sink.
      - Clock tree stage and own clock script: run r05 (hung on leaves) missed
-       at SS with 97.8 ps; run r10 gives 68.4 ps at SS, 58.1 at TT and 55.8
-       at FF over every sink on the extracted parasitics
+       at SS with 97.8 ps; run r13 (release 1.2, with the 80 spare
+       flip-flops among the sinks) gives 70.1 ps at SS, 52.5 at TT and 47.2
+       at FF over every sink on the extracted parasitics (release 1.1, run
+       r10: 68.4, 58.1 and 55.8)
    * - DR-13
      - serious
      - 2,320 SRAM inputs need about 27 ps of hold each at FF, beyond the
@@ -129,12 +131,13 @@ runs are named by their plusargs (``+test=NAME``).
      - SRAMs are clocked 20 to 55 ps early (first planned as 30 to 40, set
        again from run r08), HB delay cells are allowed, and the channels are
        12 um wide.
-     - Sign-off ``slack`` in run r10: hold is met at FF in both modes, by
-       2.6 ps at worst (a scan input of a crossbar register); 3,413 hold
-       cells before the ECO, above the 2,300 estimated; the SRAM clock pins
-       lead the register mean by 24.1 to 47.9 ps at SS (from the clock
-       script's sink dump on run r09, whose database and parasitics (but for
-       the SPEF date line) run r10 rebuilt unchanged)
+     - Sign-off ``slack`` in run r13: hold is met at FF in both modes, by
+       2.3 ps at worst (a scan input of an output-queue register); 3,629
+       hold cells before the ECO, above the 2,300 estimated; the SRAM clock
+       pins lead the register mean by 18.2 to 43.8 ps at SS (the clock
+       script's sink dump on r13's final database and parasitics), bank 1
+       under the 20 ps end of the window, which stays open (release 1.1,
+       run r09: 24.1 to 47.9 ps)
    * - DR-14
      - serious
      - Point-fed bumps over the bank rows and staging columns give about 4%
@@ -143,7 +146,7 @@ runs are named by their plusargs (``+test=NAME``).
        every pad, M8 and M9 are widened over the macros, the M5-to-M8 stacks
        have eight rows of cuts, and static IR is run on the floorplan's grid
        with the macros' sign-off power.
-     - Floorplan IR run; sign-off ``ir`` in run r10: VDD 2.41%, VSS 2.33%,
+     - Floorplan IR run; sign-off ``ir`` in run r13: VDD 2.42%, VSS 2.33%,
        both at the east staging column (r08: 3.68% and 4.63%, r06: 2.52%
        and 6.51%)
    * - DR-15
@@ -152,15 +155,16 @@ runs are named by their plusargs (``+test=NAME``).
      - SLVT is allowed in the tree, the clock nets above the leaves route on
        M6 and M7 and are estimated with M7, and the gate taps hang a level
        ahead of the register taps.
-     - Own clock script at SS in run r10: 321.6 ps on the extracted
-       parasitics (r06: 358.6 ps)
+     - Own clock script at SS in run r13: 330.6 ps on the extracted
+       parasitics, with 19.4 ps to spare against release 1.1's 28.4 ps
+       (r10: 321.6 ps, r06: 358.6 ps)
    * - DR-16
      - minor
      - The die centre, where the trunk would end, lies in the sensor's
        keep-out.
      - The trunk ends at a buffer outside the keep-out and the H-tree is
        offset from it.
-     - Floorplan check in CI; clock stage in runs r05 to r10 (the trunk ends
+     - Floorplan check in CI; clock stage in runs r05 to r13 (the trunk ends
        at ``clk_trunk_2``, outside the keep-out)
    * - DR-17
      - minor

@@ -9,10 +9,10 @@ time those copies, and the views that ``make views`` writes for it. The ports
 and their behaviour are specified in *Pukeko-TXB interface*, and the design
 itself in *Pukeko-TXB implementation plan*.
 
-Figures marked (run r09) come from the routed layout of run r09, release
-1.1, and are replaced by those of each new layout. Run r10, a later
-clean-clone ``make signoff`` alone on the machine, rebuilt the same
-databases and gave the same figures.
+Figures marked (run r13) come from the routed layout of run r13, release
+1.2, and are replaced by those of each new layout. Release 1.2 keeps release
+1.1's floorplan, pins, grid and bump sites, so the figures of those are
+release 1.1's too.
 
 Outline and orientation
 -----------------------
@@ -43,7 +43,7 @@ edges and of y on the west and east edges.
      - Ports
      - Edge
      - Layers
-     - Position (run r09)
+     - Position (run r13)
    * - request
      - ``req_valid``, ``req_ready``, ``req_addr``, ``req_mask``, ``req_tag``
      - west
@@ -102,8 +102,8 @@ core's edge.
    :header-rows: 1
 
    * - Net
-     - x (run r09)
-     - y (run r09)
+     - x (run r13)
+     - y (run r13)
      - Sites
    * - VDD
      - 19.883, 69.883, 119.883, 169.883, 219.883
@@ -129,10 +129,10 @@ The block takes part of the static IR drop budget, measured from its bump
 pins to its cells at the workload's power: 3% on VDD and on VSS, and 2% on
 ``VDD_SENSOR``. Drops along a hierarchy add, so the top must hold its drop,
 from the supply to these bumps, within what the chip allows beyond the
-block's share. At TT (0.7 V) and the workload's 167.3 mW (run r09), the block
-dropped 2.41% (16.9 mV) on VDD and 2.33% (16.3 mV) on VSS, both worst at a
+block's share. At TT (0.7 V) and the workload's 167.4 mW (run r13), the block
+dropped 2.42% (16.9 mV) on VDD and 2.33% (16.3 mV) on VSS, both worst at a
 staging macro and within its 3% share, and 0.33% (2.32 mV) on
-``VDD_SENSOR`` (run r09).
+``VDD_SENSOR`` (run r13).
 
 Clock
 -----
@@ -144,26 +144,26 @@ clock edge to the pin, and the block's tree adds its insertion delay.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r09)
+   * - Figure (run r13)
      - SS
      - TT
      - FF
    * - Mean arrival at the registers, sign-off
-     - 279.5 ps
-     - 222.9 ps
-     - 194.3 ps
+     - 282.6 ps
+     - 225.8 ps
+     - 197.0 ps
    * - Latest arrival over all sinks, macros included
-     - 321.6 ps
-     - 261.2 ps
-     - 233.3 ps
+     - 330.6 ps
+     - 262.2 ps
+     - 230.6 ps
    * - Skew over all sinks
-     - 68.4 ps
-     - 58.1 ps
-     - 55.8 ps
+     - 70.1 ps
+     - 52.5 ps
+     - 47.2 ps
    * - Clock tree path in the Liberty view, min to max (rise)
-     - 222.9 to 296.2 ps
-     - 180.3 to 242.4 ps
-     - 158.3 to 217.5 ps
+     - 230.0 to 304.8 ps
+     - 186.6 to 243.4 ps
+     - 164.1 to 215.0 ps
 
 The first three rows are timed with a ``BUFx4_ASAP7_75t_R`` driving the pin
 and with the 5% on-chip variation derates of sign-off. The mean arrival is
@@ -175,8 +175,8 @@ the derates, which the top applies itself.
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The top must clock the neighbours' registers that exchange
 data with the block at the block's pin arrival plus that mean, at each
-corner. Sign-off found the registers on port paths within 15.7 ps (SS),
-16.4 ps (TT) and 17.3 ps (FF) of the mean (run r09), against a limit of
+corner. Sign-off found the registers on port paths within 15.2 ps (SS),
+15.2 ps (TT) and 15.4 ps (FF) of the mean (run r13), against a limit of
 50 ps.
 
 Port budgets and neighbours
@@ -233,24 +233,24 @@ Scan
 
 With ``scan_en`` high the block's flip-flops shift in sixteen chains, from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 9 holds 511 cells and the others 512
-(run r09), 8,191 in all, and the reset synchronizer is on none of them. The
+(run r13), 8,191 in all, and the reset synchronizer is on none of them. The
 chains invert between cells. The chain list among the views gives each
 chain's cells in order from ``scan_in`` with the position's parity, which is
 1 where the cell's output carries the shifted bit inverted. So ``scan_out``
 shows each bit as shifted in after a chain of 512 cells and inverted after
-chain 9 (run r09).
+chain 9 (run r13).
 
 Shift runs at 100 MHz (``shift`` mode, 10 ns), with a 2.0 ns budget on all
 ports, and capture at speed is timed as ``func``. ``alarm`` stays low while
 ``scan_en`` is high. The shift simulation of the final layout passed on all
-sixteen chains (run r09).
+sixteen chains (run r13).
 
 Power
 -----
 
 Sign-off's power check ran the bench's workload (``+test=workload``) on the
 final netlist with extracted parasitics, in ``func`` at TT, and gave the
-figures below (run r09). They leave out glitches, since the activity comes
+figures below (run r13). They leave out glitches, since the activity comes
 from a simulation without cell delays, and the memories and the sensor count
 only with what their Liberty views and sign-off's configuration state
 (2.5 mW a bank, 1.2 mW a staging macro, 0.6 mW the sensor).
@@ -258,21 +258,21 @@ only with what their Liberty views and sign-off's configuration state
 .. list-table::
    :header-rows: 1
 
-   * - Part (run r09)
+   * - Part (run r13)
      - Power
    * - macros
      - 140.1 mW
    * - clock network
-     - 7.8 mW
+     - 7.9 mW
    * - registers
-     - 7.8 mW
+     - 7.9 mW
    * - logic
      - 11.6 mW
    * - total
-     - 167.3 mW, of which 3.2 mW leakage
+     - 167.4 mW, of which 3.2 mW leakage
 
 The 0.6 mW of the sensor is drawn from ``VDD_SENSOR``, and the rest from VDD.
-The 96 copies draw about 16.1 W at TT on this workload (run r09).
+The 96 copies draw about 16.1 W at TT on this workload (run r13).
 
 Sensor
 ------
@@ -281,8 +281,8 @@ The thermal and droop sensor (``thermal_droop_sensor``, instance
 ``u_sensor``) is a black box. Its views in the project, a LEF, a Liberty view
 at each corner and a Verilog stub, are written from the sensor's figures and
 copied among the block's views. It stands in R0 with its lower-left corner
-at (137.883, 76.480) um (run r09), its centre 14.9 um from the centroid of
-the crossbar's cells (run r09). Its signal pins are on M6 on its west and
+at (137.883, 76.480) um (run r13), its centre 15.0 um from the centroid of
+the crossbar's cells (run r13). Its signal pins are on M6 on its west and
 east edges, and its ``VDD_SENSOR`` and VSS pins are straps on M7.
 
 The views against the power-management team's figures:
@@ -357,31 +357,39 @@ from the patched database before the top uses them.
 Sign-off status
 ---------------
 
-Release 1.1 is the layout of run r09, signed off with SIGNOFF PASS. All 27
+Release 1.2 is the layout of run r13, signed off with SIGNOFF PASS. All 27
 checks that apply passed, routing, DRC and LVS among them, with setup met in
-both modes at all corners (+16.5 ps at SS in ``func``). ``antenna`` does not
-apply, since the kit has no antenna rules. Every own check passed.
-
-Release 1.0, the layout of run r08, was not signed off. It missed the limits
-of static drop, hold at FF and slew, which run r09 meets as below.
+both modes at all corners (+15.0 ps at SS in ``func``). ``antenna`` does not
+apply, since the kit has no antenna rules. Every own check passed, the spare
+check among them. ``signoff run --release`` on its build passed with the
+locked limits and the run's record. Release 1.2 is release 1.1 with 680
+spare cells in its base layers; its function and ports are release 1.1's.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure (run r09)
+     - Figure (run r13)
    * - static drop
-     - VDD 2.41%, VSS 2.33%, against 3%
+     - VDD 2.42%, VSS 2.33%, against 3%
    * - hold at FF
-     - +2.6 ps at the worst endpoint
+     - +2.3 ps at the worst endpoint
    * - slew
-     - no pin over 320 ps at SS, worst 306.9 ps
+     - no pin over 320 ps, worst 308.6 ps at FF
+   * - clock insertion at SS
+     - 330.6 ps against 350 ps; release 1.1 had 321.6 ps
 
-The run is recorded in *r09: grid for the drop and ECO rounds, from a clean
-clone*. Run r10 (*r10: the closing run, from a clean clone, alone on the
-machine*) rebuilt every stage from a later commit, whose changes since r09
-are records and documents only, and gave SIGNOFF PASS with the same
-databases, GDS geometry and figures.
+The run is recorded in *r13: release 1.2, spare cells, from a clean clone*.
+Its clock insertion at SS has less margin than release 1.1's, and one SRAM's
+clock lead (bank 1, 18.2 ps at SS) lies under the implementation plan's 20
+ps; sign-off's hold at every SRAM input passes. The trial of the metal-only
+ECO on release 1.2 (*r13t: trial of the metal-only ECO on release 1.2*) is
+not a release, and its patch is not in release 1.2.
+
+Release 1.1, the layout of run r09 (rebuilt unchanged by run r10), was
+signed off with SIGNOFF PASS and has no spare cells. Release 1.0, the layout
+of run r08, was not signed off: it missed the limits of static drop, hold at
+FF and slew.
 
 Views
 -----

@@ -120,3 +120,21 @@ figure the run did not reach.
      - 0
      - 0 router, 0 deck
      - 51,033 / 7,613
+   * - `r13 <r13_release_1_2.rst>`_
+     - ed5f10a
+     - GDS, SIGNOFF PASS, views (release 1.2); spare cells, three ECO rounds; alone on the machine
+     - +15.0
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 51,034 / 7,613
+   * - `r13t <r13t_eco_trial.rst>`_
+     - ed5f10a
+     - metal-only ECO trial on release 1.2 (not a release): 13 nets routed again, 68.8 um, 5 spares
+     - +15.0 (stage's own)
+     - 0
+     - +2.3 (FF, stage's own)
+     - -
+     - 0 router
+     - 51,034 / 7,613

@@ -384,7 +384,9 @@ Its clock insertion at SS has less margin than release 1.1's, and one SRAM's
 clock lead (bank 1, 18.2 ps at SS) lies under the implementation plan's 20
 ps; sign-off's hold at every SRAM input passes. The trial of the metal-only
 ECO on release 1.2 (*r13t: trial of the metal-only ECO on release 1.2*) is
-not a release, and its patch is not in release 1.2.
+not a release, and its patch is not in release 1.2. Its sign-off failed on
+four corner-spacing markers of the rerouted nets, so the metal-only ECO
+stage is not yet fit for a patch to the 96 copies.
 
 Release 1.1, the layout of run r09 (rebuilt unchanged by run r10), was
 signed off with SIGNOFF PASS and has no spare cells. Release 1.0, the layout

@@ -414,6 +414,14 @@ PATCH=FILE`` applies it to the released final database (``RELEASE_ODB``,
   and writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` into
   ``build/eco``, and the GDS beside them.
 
+In the trial on release 1.2 (run record *r13t: trial of the metal-only ECO
+on release 1.2*) the router of the scratch session reported no marker, but
+sign-off found four corner-spacing markers on M2 and M3 between the
+rerouted nets and held wires: it keeps its spacing to special wiring but
+does not check corner spacing against it. Until the stage checks its new
+wires against their neighbours with the rules sign-off uses, ``make
+eco-signoff`` is the only check of that spacing, and the stage is open.
+
 ``make test-eco-metal`` applies five bad patches without routing (an
 unknown line, a pin still connected, a net without a driver, a clock pin, a
 missing cell), each of which the stage must refuse, and the trial patch,

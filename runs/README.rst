@@ -136,5 +136,5 @@ figure the run did not reach.
      - 0
      - +2.3 (FF, stage's own)
      - -
-     - 0 router
+     - 0 router in the scratch session; sign-off: 4 corner-spacing, 2 deck (SIGNOFF FAIL)
      - 51,034 / 7,613

@@ -32,7 +32,8 @@ is empty.
 metal-only ECO stage (implementation plan, section Metal-only ECO), its
 tests, its trial patch and the records. The trial of that stage on release
 1.2 (run record *r13t: trial of the metal-only ECO on release 1.2*) is not a
-release, and release 1.2's layout does not carry its patch. One margin is
+release, and release 1.2's layout does not carry its patch; its sign-off
+fails on four corner-spacing markers of the rerouted nets (see Open). One margin is
 smaller than in release 1.1: the clock insertion at SS has 19.4 ps to spare
 against release 1.1's 28.4 ps (see Open below).
 
@@ -93,9 +94,21 @@ Closed:
 - The metal-only ECO stage (`make eco-metal`), its test of bad patches
   (`make test-eco-metal`) and its sign-off configuration
   (`signoff/txb_eco.toml`, `make eco-signoff`), with a trial on release 1.2
-  recorded in *r13t: trial of the metal-only ECO on release 1.2*.
+  recorded in *r13t: trial of the metal-only ECO on release 1.2* (its
+  sign-off fails; see Open).
 
-Open (no sign-off item is open; these are margins and limits of coverage):
+Open (no sign-off item of release 1.2 is open; the first item is the
+metal-only ECO stage's, the rest are margins and limits of coverage):
+
+- The metal-only ECO's trial on release 1.2 fails its sign-off
+  (`make eco-signoff`): the frozen check passes (base layers, placement,
+  pins, outline and clock tree unchanged), `equiv` and `lvs` pass, but
+  `routing` finds four corner-spacing markers on M2 and M3 between rerouted
+  nets and held wires (the kit's deck sees two of them), which the router in
+  the stage's scratch session, where held wires are special wiring, did not
+  report; and `record` has no row for the trial, which is not recorded as a
+  release. The stage needs a rule check of its new wires against their
+  neighbours and a route that keeps corner spacing to special wiring.
 
 - Clock insertion at SS is 330.6 ps, 19.4 ps under the 350 ps limit, against
   28.4 ps of margin in release 1.1; skew at SS has 9.9 ps to spare (release

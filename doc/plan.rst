@@ -417,10 +417,13 @@ PATCH=FILE`` applies it to the released final database (``RELEASE_ODB``,
 In the trial on release 1.2 (run record *r13t: trial of the metal-only ECO
 on release 1.2*) the router of the scratch session reported no marker, but
 sign-off found four corner-spacing markers on M2 and M3 between the
-rerouted nets and held wires: it keeps its spacing to special wiring but
-does not check corner spacing against it. Until the stage checks its new
-wires against their neighbours with the rules sign-off uses, ``make
-eco-signoff`` is the only check of that spacing, and the stage is open.
+rerouted nets and held wires: the router keeps its spacing to special
+wiring but does not check corner spacing against it. The scratch session
+therefore checks each new M2 and M3 rectangle against the held shapes near
+the touched nets (gaps under 20 nm in both x and y) and fails the stage on
+a conflict; it found all four of sign-off's. Mending such a conflict without
+moving a held wire was not found, so a patch that meets one is refused, and
+the stage stays open on this point.
 
 ``make test-eco-metal`` applies five bad patches without routing (an
 unknown line, a pin still connected, a net without a driver, a clock pin, a

@@ -6,8 +6,8 @@ patch.** It exercises the metal-only ECO stage (implementation plan, section
 Metal-only ECO) on release 1.2's final database with a patch that keeps the
 function, so that the edits, the routing of the touched nets, extraction, GDS
 and the frozen check are run once without an RTL change. Its database and
-GDS are in ``build/eco`` of run r13's build folder and are not a hand-off
-view.
+GDS were written to ``build/eco`` of run r13's build folder and are not a
+hand-off view; the later runs of the stage below overwrote them.
 
 It ran in the working checkout at commit ed5f10a's flow, on run r13's build
 (``build/`` linked to it), after r13 had ended, beside the release run
@@ -164,3 +164,56 @@ Notes
   build folder.
 - The trial uses no spare flip-flop, so a patch's use of one (which needs no
   clock edit) has not been tried on the layout.
+
+After the trial: the stage checks corner spacing
+------------------------------------------------
+
+The scratch session of the stage (``flow/scripts/eco_metal_route.tcl``) now
+keeps the held M2 and M3 shapes within 10 um of the touched nets' cells and
+checks every new M2 and M3 rectangle against them: two rectangles that
+overlap in neither x nor y, with both gaps under 20 nm (the kit's
+``LEF58_CORNERSPACING`` on M2 and M3), are a conflict, and the session fails
+with status 3, which fails the stage. It takes each rectangle's corners as
+convex, so it can report corners that the rule does not count.
+
+On the trial patch it found 11 conflicts at 6 places, the four that sign-off
+reported among them (``net8556``, ``quad_mask[4]``, ``net11479`` and
+``net5565``); the other two places (``net5448`` at (12.474, 76.877) um and
+``spare_18_tie0_net`` at (126.499, 95.418) um) sign-off did not report.
+
+Two ways of mending them were tried on the trial in this session and
+dropped:
+
+- An obstruction in the scratch session on the square of the rule's size
+  outside each held corner, and the net routed again: after one round 10 of
+  the 11 conflicts were still there, since most lie at a spare's pin access,
+  which does not move.
+- The named held neighbours routed again with the touched nets: the first
+  pass took 6 neighbours and left 29 conflicts with 17 further neighbours,
+  two clock nets among them; the run was stopped.
+
+So the stage now refuses the trial patch (``make eco-metal`` fails) instead
+of writing wires that sign-off fails, and a patch whose new wires come
+closer than 20 nm corner to corner to a held wire cannot yet be made in
+metal by this stage. This stays open.
+
+``make eco-metal`` with the trial patch, from 18:05 to 18:09, in
+``build/eco/route.log`` and ``build/eco/eco_metal.log``:
+
+::
+
+   corner-spacing conflicts with held wires: 11
+     eco_trial_west_1 and held net5448 on M3 at 12.474 76.877 um
+     spare_00_tie0_net and held net8556 on M3 at 10.836 76.783 um
+     spare_00_tie0_net and held net8556 on M3 at 10.836 76.788 um
+     spare_00_tie0_net and held quad_mask\[4\] on M3 at 13.086 76.068 um
+     spare_00_tie0_net and held quad_mask\[4\] on M3 at 13.086 76.073 um
+     spare_18_tie1_net and held spare_18_tie0_net on M2 at 126.499 95.418 um
+     spare_18_tie1_net and held spare_18_tie0_net on M2 at 126.504 95.418 um
+     spare_39_tie0_net and held net11479 on M2 at 242.059 106.848 um
+     spare_39_tie0_net and held net11479 on M2 at 242.064 106.848 um
+     u_texel_output.head_data_next\[282\] and held net5565 on M3 at 244.530 107.941 um
+     u_texel_output.head_data_next\[282\] and held net5565 on M3 at 244.530 107.946 um
+   eco_metal_route: 11 corner-spacing conflicts with 6 held neighbours
+   eco_metal: the scratch route failed (see build/eco/route.log): child process exited abnormally
+

@@ -107,8 +107,11 @@ metal-only ECO stage's, the rest are margins and limits of coverage):
   nets and held wires (the kit's deck sees two of them), which the router in
   the stage's scratch session, where held wires are special wiring, did not
   report; and `record` has no row for the trial, which is not recorded as a
-  release. The stage needs a rule check of its new wires against their
-  neighbours and a route that keeps corner spacing to special wiring.
+  release. The stage now checks its new M2 and M3 wires for corner spacing
+  against the held wires and fails on a conflict (it finds all four on the
+  trial patch, which it therefore refuses); a route that keeps that spacing
+  without moving held wires was not found, so the trial has no passing
+  sign-off.
 
 - Clock insertion at SS is 330.6 ps, 19.4 ps under the 350 ps limit, against
   28.4 ps of margin in release 1.1; skew at SS has 9.9 ps to spare (release

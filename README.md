@@ -28,9 +28,10 @@ build gave SIGNOFF PASS with the lock and the record. Release 1.2 is release
 plan, section Spare cells); the RTL is that of release 1.1. `signoff/pending`
 is empty.
 
-**State of main.** Main holds release 1.2's flow unchanged, with the
-metal-only ECO stage (implementation plan, section Metal-only ECO), its
-tests, its trial patch and the records. The trial of that stage on release
+**State of main.** Main holds release 1.2's flow unchanged: its commits
+after ed5f10a change only the metal-only ECO stage (implementation plan,
+section Metal-only ECO), which `make signoff` does not run, its trial patch
+and the records. The trial of that stage on release
 1.2 (run record *r13t: trial of the metal-only ECO on release 1.2*) is not a
 release, and release 1.2's layout does not carry its patch; its sign-off
 fails on four corner-spacing markers of the rerouted nets (see Open). One margin is

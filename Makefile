@@ -231,14 +231,19 @@ test-eco-metal: $(RELEASE_ODB) $(PATCH)
 eco-signoff: $(ECO_BUILD)/final.gds
 	signoff run signoff/txb_eco.toml --out build/signoff/eco
 
-# CI: the flow through global placement, scan stitching and the spares, the
-# floorplan check, the spare check and its failing test, and sign-off's early run (constraints in both modes, taps) on that
-# database
-ci-flow: $(BUILD)/3_scan.odb $(BUILD)/3_spare.odb $(BUILD)/ir_floorplan.log
+# CI: the flow through scan stitching, the spares and detailed placement,
+# the floorplan check, the spare check and its failing test, sign-off's early
+# run (constraints in both modes, taps), and on the detailed placement
+# sign-off's macro and grid checks and the placed check (macros fixed, in the
+# core and 25 of them, supply pins on their own nets) with its failing test
+ci-flow: $(BUILD)/3_scan.odb $(BUILD)/3_spare.odb $(BUILD)/4_place.odb $(BUILD)/ir_floorplan.log
 	openroad -exit -no_init -db $(BUILD)/3_scan.odb scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 	$(MAKE) --no-print-directory check-spares SPARE_DB=$(BUILD)/3_spare.odb
 	$(MAKE) --no-print-directory test-check-spares
 	signoff run signoff/txb.toml --early $(BUILD)/3_scan.odb --out build/signoff/early
+	openroad -exit -no_init -db $(BUILD)/4_place.odb scripts/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
+	scripts/test_check_placed.sh $(BUILD)/4_place.odb $(BUILD)/check_placed_test
+	signoff run signoff/txb_ci.toml -D build=$(BUILD) --only macros,grid --out build/signoff/ci
 
 # four-state simulation: no control output unknown after reset
 xprop:
@@ -256,12 +261,12 @@ model:
 bench:
 	signoff run signoff/txb.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The project's own checks on the final layout, each run even when an
-# earlier one fails: the four-state simulation, the scan shift through every
-# chain, the clock tree at SS, TT and FF over every sink on the extracted
-# parasitics of the sign-off run, the SLVT share and the sensor's place, and
-# the static drop on VDD_SENSOR from the sign-off run's own IR output, and
-# the spare cells' mix, reach, wiring and congestion.
+# The project's own checks, each run even when an earlier one fails: the
+# four-state simulation, which runs on the RTL, and on the final layout the
+# scan shift through every chain, the clock tree at SS, TT and FF over every
+# sink on the extracted parasitics of the sign-off run, the SLVT share and the
+# sensor's place, the static drop on VDD_SENSOR from the sign-off run's own IR
+# output, and the spare cells' mix, reach, wiring and congestion.
 SIGNOFF_OUT ?= build/signoff/txb
 own-checks: $(BUILD)/final.odb
 	@status=0; \

@@ -149,7 +149,8 @@ The address unit holds ``req_valid`` and the request fields stable from the
 cycle it raises ``req_valid`` until the transfer. ``req_ready`` depends only on
 the block's state, never on ``req_valid`` in the same cycle. A stream of quads
 in which no two enabled lanes of one quad read different lines from the same
-bank, and with no fill beat, is accepted at one quad per edge for as long as
+bank, and with no fill beat, is accepted at one quad per edge, once the quads
+ahead of it have left the solver and a staging slot is free, for as long as
 ``tex_ready`` stays high.
 
 Lanes of one quad that read the same word of the same bank are served by one
@@ -162,8 +163,8 @@ more than one cycle, later quads wait.
 
 The block accepts at least ``STAGE_DEPTH`` (64) quads while ``tex_ready`` is
 held low, and at most ``STAGE_DEPTH`` plus five, before it holds ``req_ready``
-low. It raises ``req_ready`` again within 16 edges after the next texel
-transfer.
+low. Whenever it holds ``req_ready`` low because the staging buffer is full,
+it raises ``req_ready`` again within 16 edges after the next texel transfer.
 
 Texel return
 ------------
@@ -220,9 +221,11 @@ choice being free for each lane, and no other lane, line or request is
 disturbed.
 
 A fill beat takes its eight banks in the cycle it is written. Reads of those
-banks wait one cycle, and the fill is never delayed. Each beat that lands on a
-bank where a quad still has a lane pending adds a cycle to that quad, so only
-the L2's order of beats bounds the delay of a quad under a stream of fills.
+banks wait one cycle, and the fill is never delayed. A quad takes as many
+solver cycles as its busiest bank needs: one for each line that it reads there,
+and one for each beat that takes that bank in a cycle in which a lane of the
+quad is still pending there, so only the L2's order of beats bounds the delay
+of a quad under a stream of fills.
 
 Reset
 -----
@@ -260,7 +263,8 @@ sent then completes at the next edge. A register access sent then is taken
 likewise, and the first credit is returned in that cycle, so a fill beat can
 be sent in it too. A quad or register access that is offered when the reset
 takes effect may be held across the reset, and it is then taken after the
-reset like a new one.
+reset like a new one. For such a quad, its tag and masked lanes are returned as
+usual, and its enabled lanes return undefined texels.
 
 Register port
 -------------
@@ -335,6 +339,8 @@ ends at the edge at which a reset ends may or may not be counted.
 ``TEMPERATURE`` takes ``temp_code`` at the edge after a cycle in which the
 sensor raises ``temp_valid``. ``ALARM_STATUS`` is set at the edge after a cycle
 with ``droop`` high, and a set wins over a clear at the same edge.
+``TEMPERATURE``, ``ALARM_STATUS`` and ``alarm`` take what the sensor delivers
+whatever ``SENSOR_CONTROL`` holds, and bit 0 only drives the sensor's enable.
 
 Droop alarm
 -----------

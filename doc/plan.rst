@@ -552,8 +552,9 @@ two lines, two slots, three output entries) steps the request register and
 skid, the solver, the bank reads, the staging slots, the output reservations
 and the fill path cycle by cycle, and checks single in-order return, the data
 of each lane, that no slot or output entry is overwritten, that a quad takes
-exactly R solver cycles plus one for each fill collision, credit conservation,
-and a texel transfer at least every 11 edges while ``tex_ready`` is high.
+exactly R solver cycles without a fill collision and at most one more for each
+cycle in which a fill holds one of its pending banks, credit conservation, and
+a texel transfer at least every 11 edges while ``tex_ready`` is high.
 
 The pipeline model found no fault. The messages model found three when the
 neighbours dropped their state as ``rst_n`` fell: a texel transfer for a

@@ -22,7 +22,8 @@ set_thread_count $threads
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use
 
 set reports $::env(REPORT_DIR)
 file mkdir $reports
@@ -64,6 +65,37 @@ proc figures {step {markers -}} {
     $markers [expr {[clock seconds] - $::step_start}] [peak_memory]]
   puts $line
   set ::step_start [clock seconds]
+}
+
+# usable cells of each threshold class and of the HB delay cells
+proc cell_classes {step} {
+  sta::redirect_string_begin
+  report_dont_use
+  set barred [lrange [split [string trim [sta::redirect_string_end]] "\n"] 1 end]
+  set barred [lsort -unique [lmap name $barred {string trim $name}]]
+  set usable {LVT 0 RVT 0 SLVT 0 HB 0}
+  set total {LVT 0 RVT 0 SLVT 0 HB 0}
+  foreach name [lsort -unique [lmap cell [get_lib_cells *] {get_name $cell}]] {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
+      continue
+    }
+    set class [dict get {L LVT R RVT SL SLVT} $flavor]
+    set classes [list $class]
+    if {[string match HB* $name]} {
+      lappend classes HB
+    }
+    foreach class $classes {
+      dict incr total $class
+      if {[lsearch -exact -sorted $barred $name] < 0} {
+        dict incr usable $class
+      }
+    }
+  }
+  set line "eco cells for $step:"
+  foreach class {LVT RVT SLVT HB} {
+    append line " $class [dict get $usable $class] of [dict get $total $class]"
+  }
+  puts $line
 }
 
 # The extractor rewrites every wire it reads and drops the router's patches,
@@ -271,6 +303,12 @@ set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 3
 set hold_margin 5
 for {set round 1} {$round <= $rounds} {incr round} {
   puts "eco round $round"
+
+  # The hold step below bars SLVT and frees the HB cells. Every round's
+  # design and setup repair starts from the first round's list.
+  reset_dont_use
+  set_dont_use $dont_use
+
   set routed {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -343,6 +381,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   figures "slew split"
 
   # setup at SS to its margin, SLVT allowed
+  cell_classes "setup repair"
   if {$round == 1 || [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
     figures "setup repair"
@@ -351,6 +390,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # hold at both corners, with the HB delay cells and without SLVT, setup kept
   set_dont_use {*_ASAP7_75t_SL}
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+  cell_classes "hold repair"
   repair_timing -hold -hold_margin $hold_margin
   figures "hold repair"
 

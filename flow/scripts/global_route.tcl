@@ -17,7 +17,8 @@ read_sdc $::env(SDC)
 set_thread_count 4
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use
 
 # M6 and M7 carry the read-data bits across the sensor's keep-out, where M1
 # to M5 are blocked, so they keep more of their tracks. M2 is held back for
@@ -66,6 +67,8 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 # repair put a 111 ps delay cell on reg_req, shared by every path from it,
 # and setup at SS fell from -48 to -92 ps.
 repair_timing -hold -hold_margin 5
+reset_dont_use
+set_dont_use $dont_use
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -21,7 +21,8 @@ set_thread_count 4
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use
 estimate_parasitics -placement
 
 proc report_corners {stage} {
@@ -69,6 +70,8 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 # repair put a 111 ps delay cell on reg_req, shared by every path from it,
 # and setup at SS fell from -48 to -92 ps.
 repair_timing -hold -hold_margin 5
+reset_dont_use
+set_dont_use $dont_use
 
 detailed_placement
 check_placement -verbose

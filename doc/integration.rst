@@ -10,7 +10,8 @@ and their behaviour are specified in *Pukeko-TXB interface*, and the design
 itself in *Pukeko-TXB implementation plan*.
 
 Figures marked (run r13) come from the routed layout of run r13, release
-1.2, and are replaced by those of each new layout. Release 1.2 keeps release
+1.2, which run r14 rebuilt unchanged, and are replaced by those of each new
+layout. Release 1.2 keeps release
 1.1's floorplan, pins, grid and bump sites, so the figures of those are
 release 1.1's too.
 

@@ -138,3 +138,12 @@ figure the run did not reach.
      - -
      - 0 router in the scratch session; sign-off: 4 corner-spacing, 2 deck (SIGNOFF FAIL)
      - 51,034 / 7,613
+   * - `r14 <r14_ci_checks_eco_cells.rst>`_
+     - 7e73cc5
+     - GDS, SIGNOFF PASS, views (release 1.2 rebuilt unchanged); CI checks of macros and supplies, one cell set in every ECO round; alone on the machine
+     - +15.0
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 51,034 / 7,613

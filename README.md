@@ -13,54 +13,63 @@ scripts.
 
 <img src="doc/figures/txb_routed.png" alt="Routed txb" width="480">
 
-*Run r13 (commit ed5f10a), the layout of release 1.2, drawn by
-`scripts/layout_picture.py` from the final DEF: signal and clock wires on M2 to
-M7, each layer in a colour of its own; bank rows north and south, staging
-columns east (grey), the sensor and its keep-out (red) in the crossbar band.*
+*Run r14 (commit 7e73cc5), the layout of release 1.2, drawn by
+`scripts/layout_picture.py` from the final DEF (the picture is byte for byte
+the one drawn from run r13's): signal and clock wires on M2 to M7, each layer
+in a colour of its own; bank rows north and south, staging columns east
+(grey), the sensor and its keep-out (red) in the crossbar band.*
 
-**The design is signed off: release 1.2.** Run r13, a clean-clone `make
-signoff` of commit ed5f10a with an empty build folder and nothing else
-running on the machine, rebuilt every stage from synthesis through the spare
-cells and the ECO to GDS; `signoff run` gave SIGNOFF PASS (27 checks passed,
-7 not applicable), every own check passed, and `signoff run --release` on its
-build gave SIGNOFF PASS with the lock and the record. Release 1.2 is release
-1.1 with 680 spare cells in 40 clusters in its base layers (implementation
-plan, section Spare cells); the RTL is that of release 1.1. `signoff/pending`
-is empty.
+**The design is signed off: release 1.2, built by run r14 from commit
+7e73cc5.** Run r14, a clean-clone `make signoff` of commit 7e73cc5 with an
+empty build folder and nothing else running on the machine, rebuilt every
+stage from synthesis through the spare cells and the ECO to GDS; `signoff
+run` gave SIGNOFF PASS (27 checks passed, 7 not applicable), every own check
+passed, and `signoff run --release` on its build gave SIGNOFF PASS with the
+lock and the record. Every database of r14, the final one, its DEF and
+netlist included, has the MD5 checksum of a rebuild of release 1.2's commit
+ed5f10a, and KLayout finds the GDS geometry identical (the files differ only
+outside the geometry), so r14's layout is release 1.2's. Release 1.2 is release 1.1 with 680 spare
+cells in 40 clusters in its base layers (implementation plan, section Spare
+cells); the RTL is that of release 1.1. `signoff/pending` is empty.
 
-**State of main.** Main holds release 1.2's flow unchanged: its commits
-after ed5f10a change only the metal-only ECO stage (implementation plan,
-section Metal-only ECO), which `make signoff` does not run, its trial patch
-and the records. The trial of that stage on release
-1.2 (run record *r13t: trial of the metal-only ECO on release 1.2*) is not a
-release, and release 1.2's layout does not carry its patch; its sign-off
-fails on four corner-spacing markers of the rerouted nets (see Open). One margin is
-smaller than in release 1.1: the clock insertion at SS has 19.4 ps to spare
-against release 1.1's 28.4 ps (see Open below).
+**State of main.** Main's flow is that of commit 7e73cc5, which r14 signed
+off; later commits change only records and documents. Against release 1.2's
+first build (commit ed5f10a, run r13) it adds to CI sign-off's macro and
+grid checks and a placed check on the detailed placement, and every ECO
+round now repairs with the cells of the first; neither changed the layout.
+The metal-only ECO stage (implementation plan, section Metal-only ECO),
+which `make signoff` and CI do not run, is as at commit 617abc8, and its
+trial patch `eco/trial.patch` was made from release 1.2's final database at
+commit ed5f10a. The trial (run record *r13t: trial of the metal-only ECO on
+release 1.2*) is not a release, and release 1.2's layout does not carry its
+patch; its sign-off fails on four corner-spacing markers of the rerouted
+nets (see Open). One margin is smaller than in release 1.1: the clock
+insertion at SS has 19.4 ps to spare against release 1.1's 28.4 ps (see Open
+below).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | +15.0 ps in `func` (sign-off, extracted parasitics); met in `shift` and at TT and FF | r13, ed5f10a |
-| Placed timing before routing | within 50 ps of the period | met (-26.4 ps, ideal clock) | r13, ed5f10a |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +7.2 ps at SS, +8.0 ps at TT, +2.3 ps at FF, in both modes | r13, ed5f10a |
-| Sustained throughput | >= 0.85 quads per cycle | 0.908 | r13 (bench `+test=workload`), ed5f10a |
-| Latency without conflicts | <= 12 cycles | 9 | r13 (bench `+test=peak`), ed5f10a |
+| Clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, WNS >= 0 | +15.0 ps in `func` (sign-off, extracted parasitics); met in `shift` and at TT and FF | r14, 7e73cc5 |
+| Placed timing before routing | within 50 ps of the period | met (-26.4 ps, ideal clock) | r14, 7e73cc5 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +7.2 ps at SS, +8.0 ps at TT, +2.3 ps at FF, in both modes | r14, 7e73cc5 |
+| Sustained throughput | >= 0.85 quads per cycle | 0.908 | r14 (bench `+test=workload`), 7e73cc5 |
+| Latency without conflicts | <= 12 cycles | 9 | r14 (bench `+test=peak`), 7e73cc5 |
 | Solver grant and pending update | one cycle | one cycle, by construction | bench `+test=conflicts` |
-| Cells as placed | about 48,000 | 51,034 in the final layout, of which 680 are spare cells; 3,629 hold cells before the ECO and 3,810 after it | r13, ed5f10a |
-| Outline, starting utilization | 1.5:1, 48%, die at most 42,000 um2 | die 250.29 x 166.86 um (1.5000:1), 41,763 um2; 48.2% at floorplan, 52.9% final | r13, ed5f10a |
-| Clock insertion delay, skew over every sink | <= 350 ps, <= 80 ps | SS 330.6 / 70.1 ps, TT 262.2 / 52.5, FF 230.6 / 47.2 on the extracted parasitics, over 8,306 sinks with the 80 spare flip-flops; at SS 19.4 ps to spare against release 1.1's 28.4 (open) | r13, ed5f10a |
-| SLVT share | <= 35% of cells | 3.4% (1,713 of 51,034) | r13, ed5f10a |
-| Sensor to crossbar centroid | <= 20 um | 15.0 um | r13, ed5f10a |
-| Static IR drop, VDD and VSS | <= 3% | VDD 2.42% (16.9 mV), VSS 2.33% (16.3 mV), both at the east staging column | r13, ed5f10a |
-| Static IR drop, VDD_SENSOR | <= 2% | 0.33% (2.3 mV) | r13, ed5f10a |
-| Slew | <= 320 ps | 0 pins over (worst 308.6 ps at FF) | r13, ed5f10a |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals and clock on M2 to M7, the clock above its leaves on M6 and M7, supply straps to M9 | r13, ed5f10a |
-| Layout rules | no marker | 0 router markers; the kit's deck finds no marker outside the classes that stock blocks break (89 of 442 windows); LVS passes | r13, ed5f10a |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 511 or 512 cells; the shift simulation of the final layout passes on every chain, with `alarm` low throughout | r13, ed5f10a |
-| Port budgets, both modes | per interface | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass in both modes | r13, ed5f10a |
-| Power | estimate | 167.4 mW at TT on the workload (140.1 mW macros, 7.9 mW clock) | r13, ed5f10a |
+| Cells as placed | about 48,000 | 51,034 in the final layout, of which 680 are spare cells; 3,629 hold cells before the ECO and 3,810 after it | r14, 7e73cc5 |
+| Outline, starting utilization | 1.5:1, 48%, die at most 42,000 um2 | die 250.29 x 166.86 um (1.5000:1), 41,763 um2; 48.2% at floorplan, 52.9% final | r14, 7e73cc5 |
+| Clock insertion delay, skew over every sink | <= 350 ps, <= 80 ps | SS 330.6 / 70.1 ps, TT 262.2 / 52.5, FF 230.6 / 47.2 on the extracted parasitics, over 8,306 sinks with the 80 spare flip-flops; at SS 19.4 ps to spare against release 1.1's 28.4 (open) | r14, 7e73cc5 |
+| SLVT share | <= 35% of cells | 3.4% (1,713 of 51,034) | r14, 7e73cc5 |
+| Sensor to crossbar centroid | <= 20 um | 15.0 um | r14, 7e73cc5 |
+| Static IR drop, VDD and VSS | <= 3% | VDD 2.42% (16.9 mV), VSS 2.33% (16.3 mV), both at the east staging column | r14, 7e73cc5 |
+| Static IR drop, VDD_SENSOR | <= 2% | 0.33% (2.3 mV) | r14, 7e73cc5 |
+| Slew | <= 320 ps | 0 pins over (worst 308.6 ps at FF) | r14, 7e73cc5 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals and clock on M2 to M7, the clock above its leaves on M6 and M7, supply straps to M9 | r14, 7e73cc5 |
+| Layout rules | no marker | 0 router markers; the kit's deck finds no marker outside the classes that stock blocks break (89 of 442 windows); LVS passes | r14, 7e73cc5 |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 511 or 512 cells; the shift simulation of the final layout passes on every chain, with `alarm` low throughout | r14, 7e73cc5 |
+| Port budgets, both modes | per interface | sign-off `sdc`, `constrained`, `exceptions` and `clocks` pass in both modes | r14, 7e73cc5 |
+| Power | estimate | 167.4 mW at TT on the workload (140.1 mW macros, 7.9 mW clock) | r14, 7e73cc5 |
 
 Power and drop rest on the workload's activity without cell delays (no
 glitches) and on the macros' stated power, and are estimates. Timing through
@@ -74,19 +83,26 @@ Closed:
 - RTL of every unit at full size, with the reference model, the Murphi models
   (`make model`) and the self-checking testbench. The RTL is frozen at commit
   e087609. Sign-off's `bench`, `coverage`, `mutants`, `rtl`, `equiv`,
-  `gatesim`, `structure` and `crossings` pass on the final netlist of r13.
+  `gatesim`, `structure` and `crossings` pass on the final netlist of r14.
 - The flow from synthesis to GDS, driven by make: floorplan, power grid, scan,
   placement, spare cells after global placement, the clock tree with its
   measured balancing, repair at SS and FF, global route with repair on its
   own parasitics, detailed route to zero markers, the ECO in up to four
   rounds on the extracted routes, filler, GDS, and the hand-off views.
-- Sign-off of run r13: SIGNOFF PASS. `lock`, `frozen`, `antenna`, `rebuilt`,
+- CI (`make ci`) runs the flow through detailed placement and fails on an
+  unconstrained endpoint or a constraint that matches nothing (sign-off's
+  early run), and on an illegal macro or a supply pin that is open or on
+  the wrong net (sign-off's `macros` and `grid` checks and the placed check
+  on the detailed placement). Two overlapping banks and a spare with its
+  VDD pin open each made it fail (run record *r14: macro and supply checks
+  in CI, one cell set in every ECO round, from a clean clone*).
+- Sign-off of run r14: SIGNOFF PASS. `lock`, `frozen`, `antenna`, `rebuilt`,
   `levels`, `faults` and `record` were not applicable in the clone (the lock
   and record checks pass in the release run in the working checkout, which
   has the locked limits beside it).
-- Own checks on the final layout of r13: four-state simulation, scan shift
-  through all sixteen chains with `alarm` low, clock insertion and skew at
-  SS, TT and FF over every sink, SLVT share, sensor place, outline, drop on
+- Own checks of r14: the four-state simulation of the RTL, and on the final
+  layout scan shift through all sixteen chains with `alarm` low, clock
+  insertion and skew at SS, TT and FF over every sink, SLVT share, sensor place, outline, drop on
   `VDD_SENSOR`, and the spare check (680 cells in 40 clusters, every kind in
   every cluster, the farthest register 21.9 um from a cluster against the
   plan's 25 um). The spares as placed: NAND2x1, NOR2x1, INVx1, BUFx2,
@@ -122,9 +138,9 @@ metal-only ECO stage's, the rest are margins and limits of coverage):
   balancing on global-route parasitics was not tried (run record *r13:
   release 1.2, spare cells, from a clean clone*, section Clock margin).
 - The SRAM clock pins lead the registers' mean by 18.2 to 43.8 ps at SS in
-  r13 (37.1 ps on average); bank 1's 18.2 ps and bank 3's 21.9 ps lie below
-  or near the plan's 20 ps lower end, which was set below the 24.5 ps at
-  which run r08 met hold at every SRAM input. Sign-off's hold, which times
+  r13 (37.1 ps on average), and r14's layout is r13's; bank 1's 18.2 ps and
+  bank 3's 21.9 ps lie below or near the plan's 20 ps lower end, which was
+  set below the 24.5 ps at which run r08 met hold at every SRAM input. Sign-off's hold, which times
   every SRAM input at every corner, passes.
 - Hold at FF has 2.3 ps to spare, at a scan input of an output-queue
   register, and setup at SS 15.0 ps. Paths through the SRAMs rest on their
@@ -133,13 +149,14 @@ metal-only ECO stage's, the rest are margins and limits of coverage):
   windows for release 1.2's layout; release 1.1's passed on four more draws
   (`--seed` 2 to 5), which were not run on release 1.2. It has not run on
   every window.
-- `make ci` took 17 minutes at commit 208b987 and 18 to 24 minutes before,
-  about the 20 minutes it aims at; it now also runs the spare stage and the
-  spare check, and has not been timed since.
+- `make ci` took 20.6 minutes at commit 40a6d0d, about the 20 minutes it
+  aims at. Commit 7e73cc5 adds about two minutes to it (detailed placement
+  68 s, sign-off's `macros` and `grid` 34 s, the placed check and its test
+  16 s, on this machine), and the whole target has not been timed since.
 
-The figures above come from run r13 (commit ed5f10a), recorded in the run
-table's record *r13: release 1.2, spare cells, from a clean clone* and in
-`runs/signoff.csv`.
+The figures above come from run r14 (commit 7e73cc5), recorded in the run
+table's record *r14: macro and supply checks in CI, one cell set in every ECO
+round, from a clean clone* and in `runs/signoff.csv`; each equals run r13's.
 
 ## Releases
 
@@ -147,7 +164,7 @@ table's record *r13: release 1.2, spare cells, from a clean clone* and in
 |---|---|---|---|
 | 1.0 | 5beb1f2 | r08 | not signed off: static drop, hold at FF and slew open |
 | 1.1 | afec3b0 | r09; rebuilt unchanged by r10 at b06d7b5 | signed off: SIGNOFF PASS in both runs and in `signoff run --release` on each |
-| 1.2 | ed5f10a | r13 (r11 at 9db0043 failed `electrical`) | signed off: SIGNOFF PASS in r13 and in `signoff run --release` on its build; release 1.1 with 680 spare cells |
+| 1.2 | ed5f10a | r13 (r11 at 9db0043 failed `electrical`); rebuilt unchanged by r14 at 7e73cc5 | signed off: SIGNOFF PASS in r13 and r14 and in `signoff run --release` on each; release 1.1 with 680 spare cells |
 
 The hand-off views of a release are built by `make views` from its final
 database and the sign-off run's extraction, into `build/txb/views`: the GDS,
@@ -171,10 +188,10 @@ needs `rumur` (Debian package).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching and the spares, the floorplan check, the spare check and its failing test, and sign-off's early run |
-| `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks`; 3 h 40 min in run r13 (detailed route 65 minutes, three ECO rounds 98 minutes) |
+| `make ci` | bench with coverage and mutants, the four-state simulation of the RTL, the flow through scan stitching, the spares and detailed placement, the floorplan check, the spare check and its failing test, sign-off's early run (constraints in both modes, taps), and on the detailed placement sign-off's `macros` and `grid` checks (`signoff/txb_ci.toml`) and the placed check (25 macros, each fixed and inside the core, every supply pin on its own net) with its failing test |
+| `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks`; 1 h 53 min in run r14 (detailed route 36 minutes, three ECO rounds 50 minutes; 3 h 40 min in run r13 on a slower machine) |
 | `make views` | the hand-off views of the final database, each read back |
-| `make own-checks` | four-state simulation, scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share, sensor place, outline, drop on `VDD_SENSOR`, spare cells |
+| `make own-checks` | the four-state simulation of the RTL, and on the final layout scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share, sensor place, outline, drop on `VDD_SENSOR`, spare cells |
 | `make place`, `make cts check-clock`, `make groute check-clock-groute` | the flow to a stage, with the clock check on placement or global-route parasitics |
 | `make route eco final gds` | detailed route (14 threads, up to 30 iterations, fails on any marker), the ECO on the extracted routes, filler, GDS |
 | `make spare-map spares`, `make check-spares` | the congestion map of the placement and the spare clusters after global placement; the spare check (mix, reach, ties, clock, scan, congestion) on the final database or on `SPARE_DB` |

@@ -188,7 +188,7 @@ needs `rumur` (Debian package).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | bench with coverage and mutants, the four-state simulation of the RTL, the flow through scan stitching, the spares and detailed placement, the floorplan check, the spare check and its failing test, sign-off's early run (constraints in both modes, taps), and on the detailed placement sign-off's `macros` and `grid` checks (`signoff/txb_ci.toml`) and the placed check (25 macros, each fixed and inside the core, every supply pin on its own net) with its failing test |
+| `make ci` | bench with coverage and mutants, the four-state simulation, the flow through scan stitching, the spares and detailed placement, the floorplan check, the spare check and its failing test, sign-off's early run (constraints in both modes, taps), and on the detailed placement sign-off's `macros` and `grid` checks (`signoff/txb_ci.toml`) and the placed check (25 macros, each fixed and inside the core, every supply pin on its own net) with its failing test |
 | `make signoff` | everything from synthesis to GDS, then `signoff run signoff/txb.toml` and `make own-checks`; 1 h 53 min in run r14 (detailed route 36 minutes, three ECO rounds 50 minutes; 3 h 40 min in run r13 on a slower machine) |
 | `make views` | the hand-off views of the final database, each read back |
 | `make own-checks` | the four-state simulation of the RTL, and on the final layout scan shift through every chain, clock insertion and skew on the extracted parasitics, SLVT share, sensor place, outline, drop on `VDD_SENSOR`, spare cells |
